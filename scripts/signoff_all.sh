@@ -28,15 +28,18 @@ signoff_pass() {
   tail -n 1 build/signoff/signoff_all.log | grep -q "^SIGNOFF PASS"
 }
 
+# views and abstract timing: several sessions of VIEWS_THREADS threads side by side
+jobs=${VIEWS_JOBS:-3}
+
 step gds make --no-print-directory gds
-step views make --no-print-directory views
+step views make --no-print-directory -j "$jobs" views
 step signoff signoff_pass
 step targets make --no-print-directory check-targets
 step layers make --no-print-directory check-layers GDS=build/flow/6_final.gds
 step scan-flush make --no-print-directory scan-flush CHECK_DB=build/flow/6_final.odb SCAN_REPORT=build/flow/reports/scan_chains_cts.txt
 step reset-xcheck make --no-print-directory reset-xcheck CHECK_DB=build/flow/6_final.odb
 step vt-mix make --no-print-directory vt-mix CHECK_DB=build/flow/6_final.odb
-step check-abstract make --no-print-directory check-abstract
+step check-abstract make --no-print-directory -j "$jobs" check-abstract
 step test-abstract make --no-print-directory test-abstract
 step ir-report make --no-print-directory ir-report
 step pictures make --no-print-directory pictures
