@@ -158,7 +158,8 @@ if { $::env(CHECK_PART) == "layout" } {
     }
   }
 
-  # clock to output: the latest arrival for each launching clock edge, paths from inputs aside
+  # clock to output for each launching clock edge, paths from inputs aside: the latest
+  # arrival, which the model gives, and the earliest, which it cannot
   sta::worst_slack_cmd max
   set scene [sta::cmd_scene]
   foreach port [all_outputs] {
@@ -166,28 +167,56 @@ if { $::env(CHECK_PART) == "layout" } {
     set pin [sta::get_port_pin $port]
     set load [[[$pin term] net] capacitance $scene max]
     set vertex [lindex [$pin vertices] 0]
-    set latest [dict create]
-    foreach rf {rise fall} {
-      set paths [$vertex path_iterator $rf max]
-      while { [$paths has_next] } {
-        set path [$paths next]
-        if { [[[$path start_path] pin] is_top_level_port] } {
-          continue
+    foreach {min_max label} {max output min output_min} {
+      set found [dict create]
+      foreach rf {rise fall} {
+        set paths [$vertex path_iterator $rf $min_max]
+        while { [$paths has_next] } {
+          set path [$paths next]
+          if { [[[$path start_path] pin] is_top_level_port] } {
+            continue
+          }
+          if { ![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock mark] } {
+            utl::error FLW 97 "$name: no clock edge in the path tag [$path tag]"
+          }
+          set edge [dict get $edges $mark]
+          set value [expr { [$path arrival] - [[sta::find_clock $clock] time $edge] }]
+          set key [list [dict get $clock_ports $clock] $edge $rf]
+          if { ![dict exists $found $key]
+               || ($min_max == "max" && $value > [dict get $found $key])
+               || ($min_max == "min" && $value < [dict get $found $key]) } {
+            dict set found $key $value
+          }
         }
-        if { ![regexp {^\S+ \S+ [v^]max (\S+) ([v^]) } [$path tag] -> clock mark] } {
-          utl::error FLW 97 "$name: no clock edge in the path tag [$path tag]"
-        }
-        set edge [dict get $edges $mark]
-        set value [expr { [$path arrival] - [[sta::find_clock $clock] time $edge] }]
-        set key [list [dict get $clock_ports $clock] $edge $rf]
-        if { ![dict exists $latest $key] || $value > [dict get $latest $key] } {
-          dict set latest $key $value
-        }
+        $paths finish
       }
-      $paths finish
+      dict for {key value} $found {
+        puts $out "$label $name [join $key] $value $load"
+      }
     }
-    dict for {key value} $latest {
-      puts $out "output $name [join $key] $value $load"
+  }
+
+  # clock latency: the earliest and latest arrival of each clock edge at its registers
+  foreach clock [all_clocks] {
+    set port [dict get $clock_ports [get_name $clock]]
+    foreach rf {rise fall} {
+      foreach min_max {min max} {
+        set found {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+          set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $rf $min_max]
+          if { $path == "NULL" } {
+            continue
+          }
+          set value [expr { [$path arrival] - [$clock time $rf] }]
+          if { $found == "" || ($min_max == "max" && $value > $found) || ($min_max == "min" && $value < $found) } {
+            set found $value
+          }
+        }
+        if { $found == "" } {
+          utl::error FLW 96 "[get_name $clock]: no arrival at a register clock pin"
+        }
+        puts $out "latency $port $rf $min_max $found"
+      }
     }
   }
 } else {

@@ -17,8 +17,9 @@ WINDOW_CLEARANCE = 0.1
 
 TIME_UNITS = {"ps": 1e-12, "ns": 1e-9}
 CAPACITANCE_UNITS = {"ff": 1e-15, "pf": 1e-12}
-COMPARED_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "rising_edge", "falling_edge"}
-OTHER_TYPES = {"min_clock_tree_path", "max_clock_tree_path", "combinational"}
+COMPARED_TYPES = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "rising_edge", "falling_edge",
+                  "min_clock_tree_path", "max_clock_tree_path"}
+OTHER_TYPES = {"combinational"}
 
 
 class CheckError(Exception):
@@ -168,12 +169,19 @@ def read_model(path):
             if kind in OTHER_TYPES:
                 other += 1
                 continue
+            latency = kind in ("min_clock_tree_path", "max_clock_tree_path")
+            if latency:
+                related = name
             if kind not in COMPARED_TYPES or related is None:
                 raise CheckError(f"{path}: pin {name}: timing type {kind} that the check does not know")
             edge = "rise" if kind.endswith(("rising", "rising_edge")) else "fall"
             check = kind.split("_")[0] if kind.startswith(("setup", "hold")) else "delay"
-            tables = ("rise_constraint", "fall_constraint") if check != "delay" else ("cell_rise", "cell_fall")
+            if latency:
+                check = kind.split("_")[0] + "_latency"
+            tables = ("rise_constraint", "fall_constraint") if check in ("setup", "hold") else ("cell_rise", "cell_fall")
             for table_name, transition in zip(tables, ("rise", "fall")):
+                if latency:
+                    edge = transition
                 for table in timing.find(table_name):
                     where = f"{path}: pin {name} {kind} {table_name}"
                     values = [value * time_scale for value in numbers(" ".join(table.attributes.get("values", [])), where)]
@@ -203,8 +211,10 @@ def at_load(values, loads, load):
 
 
 def read_flat(path):
-    """Port timing from abstract_ports.tcl: {(port, clock pin, edge, kind, transition): (seconds, farads)}."""
+    """Port timing from abstract_ports.tcl: {(port, clock pin, edge, kind, transition): (seconds, farads)},
+    and the earliest clock to output under the same keys."""
     figures = {}
+    earliest = {}
     corner = None
     ended = False
     with open(path) as f:
@@ -224,6 +234,13 @@ def read_flat(path):
                 elif words[0] == "output" and len(words) == 7:
                     port, clock, edge, transition, value, load = words[1:]
                     figures[(port, clock, edge, "delay", transition)] = (float(value), float(load))
+                elif words[0] == "output_min" and len(words) == 7:
+                    port, clock, edge, transition, value, load = words[1:]
+                    earliest[(port, clock, edge, "delay", transition)] = (float(value), float(load))
+                elif words[0] == "latency" and len(words) == 5 and words[3] in ("min", "max") \
+                        and words[2] in ("rise", "fall"):
+                    clock, transition, min_max, value = words[1:]
+                    figures[(clock, clock, transition, f"{min_max}_latency", transition)] = (float(value), None)
                 elif words == ["end"]:
                     ended = True
                 else:
@@ -232,12 +249,16 @@ def read_flat(path):
                 raise CheckError(f"{where}: unparsed line: {line.strip()}")
     if not ended or corner is None:
         raise CheckError(f"{path}: cut short, no corner or end line")
-    return corner, figures
+    if set(earliest) != {key for key in figures if key[3] == "delay"}:
+        raise CheckError(f"{path}: the earliest and latest clock to output name different arcs")
+    if not any(key[3].endswith("_latency") for key in figures):
+        raise CheckError(f"{path}: no clock latency")
+    return corner, figures, earliest
 
 
 def check_timing(checker, liberty, flat):
     name, arcs, other = read_model(liberty)
-    corner, figures = read_flat(flat)
+    corner, figures, earliest = read_flat(flat)
     if not figures:
         raise CheckError(f"{flat}: no port timing")
     print(f"{liberty} ({name}) against flat timing at {corner} from {flat}")
@@ -261,10 +282,18 @@ def check_timing(checker, liberty, flat):
         if abs(difference) > TOLERANCE_PS:
             checker.miss(f"{label}: Liberty {model_value * 1e12:.1f} ps, flat {flat_value * 1e12:.1f} ps, "
                          f"{difference:+.1f} ps")
-    inputs = sum(1 for key in figures if key[3] != "delay")
-    print(f"{len(figures)} arcs compared ({inputs} input checks, {len(figures) - inputs} clock to output), "
-          f"{other} clock tree and combinational arcs not compared, largest difference {worst:.2f} ps, "
-          f"{checker.misses - misses_before} misses against {TOLERANCE_PS:g} ps")
+    inputs = sum(1 for key in figures if key[3] in ("setup", "hold"))
+    outputs = sum(1 for key in figures if key[3] == "delay")
+    print(f"{len(figures)} arcs compared ({inputs} input checks, {outputs} clock to output, "
+          f"{len(figures) - inputs - outputs} clock latency), {other} combinational arcs not compared, "
+          f"largest difference {worst:.2f} ps, {checker.misses - misses_before} misses against {TOLERANCE_PS:g} ps")
+
+    # The model gives one clock-to-output delay an arc, the latest, which a top level also
+    # reads for hold. How much earlier the flat block can be is printed for the notes.
+    spread = max(((figures[key][0] - earliest[key][0]) * 1e12, key) for key in earliest)
+    port, clock, edge, _, transition = spread[1]
+    print(f"earliest clock to output against the latest, not compared: up to {spread[0]:.2f} ps "
+          f"({port} {transition}, {clock} {edge})")
 
 
 # LEF
