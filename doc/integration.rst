@@ -195,9 +195,60 @@ their checksums.
 
 The timing views leave out the derates of the block's constraints, the 10% on
 the memory macro included, so the chip level applies its own. ``make
-check-abstract`` compares each view's port arcs with flat timing of the routed
-block, within 1 ps, and the abstract's pins and size with the database.
+check-abstract`` compares each view's port arcs and clock latencies with flat
+timing of the routed block, within 1 ps, and the abstract's pins and size with
+the database.
+
+The clock latency from each clock pin to the block's registers is given in the
+views as the minimum and maximum clock-tree paths. The chip-level tree must
+balance the block's clock pins with these values, so that the pin-to-pin skew
+stays within 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` rising edge
+     - ``s_axi_aclk`` rising edge
+   * - SS
+     - 172.3 to 239.7 ps
+     - 224.8 to 255.6 ps
+   * - TT
+     - 135.2 to 192.6 ps
+     - 171.7 to 196.3 ps
+   * - FF
+     - 115.1 to 168.5 ps
+     - 142.2 to 164.2 ps
+
+A timing view holds one clock-to-output delay for each arc, the latest at its
+corner, and a chip-level hold check reads that value too. In flat timing the
+earliest clock-to-output of an output is smaller, because the minimum analysis
+takes the cells' smaller pin capacitances and the faster slews that follow. At FF the difference is up to 9.1 ps
+on the functional outputs and 14.2 ps on ``scan_out``. Paths from the block's
+outputs must therefore keep that much hold slack at chip level, or be timed
+flat with the netlist and parasitics.
 
 The flow builds its platform as a run-time copy of the installed ASAP7 platform
 with M8, M9 and their vias removed (``tech/make_platform.py``), and
 ``tech/check_layers.py`` fails a GDS with any shape above M7.
+
+Known faults
+------------
+
+Two input sequences that the interface specification defines give wrong
+results in this release. Both need a frame that breaks the framing rules, so a
+sensor interface that always sends whole frames never meets them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - effect
+   * - a frame whose ``pi_eof`` falls on an odd beat count of a line
+     - its last pixels stay in the first line buffer, and the next frame's
+       registration votes on them (``RES_SCORE`` and the end-bin flag differ
+       from the reference model)
+   * - a frame cut short by ``pi_sof`` 20 to 25 beats into its second line,
+       with no gap in ``pi_valid``, right after a well-formed frame
+     - the last output row of the well-formed frame is read from a line store
+       that the new frame has already overwritten
