@@ -223,10 +223,10 @@ stays within 20 ps.
 A timing view holds one clock-to-output delay for each arc, the latest at its
 corner, and a chip-level hold check reads that value too. In flat timing the
 earliest clock-to-output of an output is smaller, because the minimum analysis
-takes the cells' smaller pin capacitances and the faster slews that follow. At FF the difference is up to 9.1 ps
-on the functional outputs and 14.2 ps on ``scan_out``. Paths from the block's
-outputs must therefore keep that much hold slack at chip level, or be timed
-flat with the netlist and parasitics.
+takes the cells' smaller pin capacitances and the faster slews that follow. At
+FF the difference is up to 9.1 ps on the functional outputs and 14.2 ps on
+``scan_out``. Paths from the block's outputs must therefore keep that much hold
+slack at chip level, or be timed flat with the netlist and parasitics.
 
 The flow builds its platform as a run-time copy of the installed ASAP7 platform
 with M8, M9 and their vias removed (``tech/make_platform.py``), and
