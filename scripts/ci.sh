@@ -31,11 +31,24 @@ signoff_partial() {
 
 mkdir -p build/ci
 
+# The function checks run beside synthesis and placement, which leave most cores idle
+# until global placement. Their output is shown when they end.
+signoff_partial build/ci/function.log --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_function \
+  > build/ci/function.out 2>&1 &
+function_job=$!
+
+function_result() {
+  wait "$function_job"
+  local status=$?
+  cat build/ci/function.out
+  return $status
+}
+
 step model-tests python3 -m pytest -q model
 step layer-check make --no-print-directory test-layers
-step function signoff_partial build/ci/function.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 step synthesis make --no-print-directory synth
 step placement make --no-print-directory place
+step function function_result
 step early signoff_partial build/ci/early.log --early build/flow/3_place.odb -j 8 --out build/signoff/ci_early
 step targets make --no-print-directory check-targets
 step target-check-fails make --no-print-directory test-targets
