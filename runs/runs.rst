@@ -104,6 +104,16 @@ Runs
      - 0; DRC and LVS pass
      - as closure4
      - closure5.rst, signoff.csv
+   * - release1, release1r
+     - a5a840d
+     - clean ``make signoff`` to GDS, views, sign-off and own checks, then ``--release``
+     - +0.116 (SS)
+     - 0
+     - +0.0044 (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - as closure5 (DEF and netlist byte for byte)
+     - release1.rst
 
 Function runs (``signoff run --only``):
 
