@@ -94,8 +94,10 @@ Open items
 - The register-file macro has a typical timing view and an abstract layout
   only. Timing through it, its power and the drop are estimates, and DRC and
   LVS take it as its LEF pins.
-- DRC judged 46 of the die's 228 windows of 10 um, as the sign-off command draws
-  them.
+- DRC judges 46 of the die's 228 windows of 10 um in each run. The default draw
+  and four more (``--only drc --seed 1`` to ``4`` on the release build) all
+  passed and together covered at least 121 windows, so about half of the die
+  was not checked.
 - The RTL-to-netlist comparison rests on 20,000 random cycles for three compare
   points (``u_pass2.column_low[2]`` to ``[4]``), where the proof is incomplete.
 - CI takes about 23 minutes against an aim of 20.

@@ -79,7 +79,11 @@ endpoints, power 121.0 mW. The own checks gave:
    * - listed bench misses
      - ``early_eof`` and ``early_tail`` still fail
 
-Not run here: DRC judged 46 of the die's 228 windows, as the sign-off command
-draws them, and the RTL-to-netlist comparison left three compare points of the
+DRC judges 46 of the die's 228 windows in a run. Four more draws on the release
+build (``signoff run --only drc --seed N`` for N of 1 to 4, about 5.5 minutes
+each at 14 jobs) passed too, with 49,965 to 52,901 markers in the rules that
+stock blocks break. Counted by the position of each window's M2 shapes, the
+five draws covered at least 121 of the 228 windows, and the rest of the die was
+not checked. The RTL-to-netlist comparison left three compare points of the
 row-shift column counter to 20,000 random cycles. Figures on paths through the
 register-file macro rest on its typical-only view and are estimates.
