@@ -36,7 +36,7 @@ empty `build/`, and release1r is `signoff run --release` on that build.
 | hold buffers | (none set) | 2,107 after the tree, 681 on the global routes, 2 in the ECO (full1: 5,040 after the tree) | 888dd1c, closure4 and closure5 |
 | longest scan-port net | at most 60 um (own target) | 49.0 um (193.4 um with the floorplan's ports) | a5a840d, release1 |
 | router violations after detailed routing | none | 0 | a5a840d, release1 |
-| routing, DRC, LVS | no new class | pass | a5a840d, release1 |
+| routing, DRC, LVS | no new class | pass (DRC on 46 of 228 windows a run; five draws, at least 121 windows, all pass) | a5a840d, release1 and its DRC draws |
 | die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | a5a840d, release1 |
 | utilization at floorplan | 50% | 49.9% | a5a840d, release1 |
 | M6 and M7 strap track share | at most 25% each | 23.6%, 21.6% | a5a840d, release1 |
