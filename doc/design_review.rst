@@ -191,12 +191,10 @@ Later findings
        its last pixels in word 0 of the row-0 line buffer, since the gradient
        unit's even-word enable assumes an even count at every ``pi_sof``. The
        next well-formed frame then votes on them (score 2 and no end-bin flag,
-       where the model gives 0 and the end bin). The specification requires
-       that frame to be processed correctly.
+       where the model gives 0 and the end bin).
      - medium
-     - Open. The RTL is frozen; the fix is a reset of the word enable's phase
-       at ``pi_sof``. A bad frame that ends on an even count passes.
-     - ``early_eof`` (a listed miss of ``make bench-misses``)
+     - Fixed in release 1.1. The even-word enable counts from the line start.
+     - ``test=restart`` (the sequences of ``early_eof`` and more counts)
    * - D4
      - A mid-line ``pi_sof`` in the tail of a frame, 20 to 25 beats into the
        next line and with no valid gap, moves the line-store pointer ahead, so
@@ -204,7 +202,35 @@ Later findings
        last output row still reads (at 25 beats in the same cycle, at 20
        before the read). The old frame broke no rule, so its output is defined.
      - medium
-     - Open. Either the RTL holds the store pointer until the old frame's last
-       row has been read, or the specification makes a frame's last output
-       row undefined when a ``pi_sof`` arrives in its tail.
-     - ``early_tail`` (a listed miss of ``make bench-misses``)
+     - Fixed in release 1.1. The pointer does not move onto a store that a
+       scheduled row has yet to read (specification, section Line stores).
+     - ``test=restart`` (the sequences of ``early_tail`` and more cuts)
+   * - D5
+     - A bad frame that starts in the tail of a well-formed frame and sets
+       ``pi_sol`` and ``pi_eof`` within about 284 cycles of that frame's
+       ``pi_eof`` restarts the resampler's tail schedule, so the last output
+       row of the well-formed frame is not formed from its own rows. Found by
+       reading the RTL while fixing D4; needs markers off their beats, not a
+       short frame, since a frame's first ``pi_eof`` with a line behind it comes
+       at least 511 cycles after its ``pi_sof``.
+     - low
+     - Open. Not fixed in release 1.1, whose ECO is limited to D3 and D4.
+     - no bench run yet
+   * - D6
+     - A ``pi_sof`` 19 to 27 beats into the first line after a well-formed frame
+       ends a bad frame while the frame-gap sequence of the frame before still
+       runs. The bad frame's own sequence waits for it, so its ``res_valid``
+       comes about 360 cycles after the ``pi_sof``, where the bench allows 256.
+       Pixels and the results of well-formed frames are correct.
+     - low
+     - Open.
+     - ``first_line_cut`` (a listed miss of ``make bench-misses``)
+   * - D7
+     - Two bad frames that both end while one frame-gap sequence runs get one
+       result between them, so the frame number and ``FRAMES`` of every later
+       frame, well-formed ones included, fall one behind for each such pair.
+       The specification does not say how gap sequences that overlap are
+       handled, so the fix may go in either.
+     - medium
+     - Open.
+     - ``double_cut`` (a listed miss of ``make bench-misses``)

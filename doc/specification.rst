@@ -203,7 +203,9 @@ and the edge moves by less than 0.01 pixel across a beat.
 
 The line buffers hold 1,024 pixels each as 128 words of 8 pixels. A word is
 read ahead of its first beat and written after both of its beats have passed,
-never in the cycle in which it is read.
+never in the cycle in which it is read. The beats of a word are counted from the
+line's first beat, so a bad frame that ends on an odd beat count leaves nothing
+in the next frame's words.
 
 Vote lanes
 ----------
@@ -477,6 +479,15 @@ Output row ``y`` is formed while pass 1 writes row ``y + 2``. The reads of a row
 run at most 48 cycles behind the writes of the row that replaces it in the same
 store, on words already read, so a store is never read and written at one
 address in one cycle.
+
+The last two output rows of a frame have no later line to schedule them. They
+start 1 and 257 cycles after its ``pi_eof`` beat and read their stores until
+about 284 cycles after it. A bad frame can start lines in that time. A line
+start then moves the pointer on only if no scheduled row that has not begun
+its reads needs the next store. Otherwise the pointer stays, and the new line
+overwrites the bad frame's own line before it. The frame before keeps its
+defined output, and a well-formed frame never meets this case, since its first
+line comes at least 257 cycles after the last ``pi_eof``.
 
 Latency
 ~~~~~~~

@@ -8,21 +8,25 @@ expect_status = $(2); status=$$?; test $$status -eq $(1) || { echo "expected exi
 .PHONY: bench-misses test-bench-misses
 
 # exits 1 while a listed miss still fails, so that it is never taken for a
-# passing check, 3 when one now passes and 2 when it cannot run
+# passing check, 3 when one now passes, 2 when it cannot run and 0 when none
+# is listed
 bench-misses:
 	$(bench_misses) --work $(MISSES_DIR)
 
 # The judge must report restart, which passes on the RTL, as one that now
-# passes, a run that prints BENCH FAIL before BENCH PASS as a miss, and a list
-# entry without case files or a build without the kit's models as not run.
+# passes, a run that prints BENCH FAIL before BENCH PASS as a miss, a list
+# entry without case files or a build without the kit's models as not run,
+# and an empty list as nothing to judge.
 test-bench-misses:
 	mkdir -p $(MISSES_DIR)/test
 	printf 'restart  passes on the RTL, listed to see it reported\n' > $(MISSES_DIR)/test/passing.txt
 	printf 'no_such_case  has no case files\n' > $(MISSES_DIR)/test/no_case.txt
+	printf '' > $(MISSES_DIR)/test/empty.txt
 	printf '#!/bin/sh\necho BENCH FAIL\necho BENCH PASS\n' > $(MISSES_DIR)/test/fail_then_pass.sh
 	chmod +x $(MISSES_DIR)/test/fail_then_pass.sh
 	$(call expect_status,3,$(bench_misses) --work $(MISSES_DIR)/test --list $(MISSES_DIR)/test/passing.txt)
 	$(call expect_status,1,$(bench_misses) --work $(MISSES_DIR)/test --list $(MISSES_DIR)/test/passing.txt \
 	  --program $(MISSES_DIR)/test/fail_then_pass.sh)
 	$(call expect_status,2,$(bench_misses) --work $(MISSES_DIR)/test --list $(MISSES_DIR)/test/no_case.txt)
-	$(call expect_status,2,FLOW_HOME= $(bench_misses) --work $(MISSES_DIR)/test_no_kit)
+	$(call expect_status,0,$(bench_misses) --work $(MISSES_DIR)/test --list $(MISSES_DIR)/test/empty.txt)
+	$(call expect_status,2,FLOW_HOME= $(bench_misses) --work $(MISSES_DIR)/test_no_kit --list $(MISSES_DIR)/test/passing.txt)
