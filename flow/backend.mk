@@ -37,13 +37,15 @@ export ECO_ROUNDS = 2
 # fill
 export FINAL_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-.PHONY: cts route eco final gds
+.PHONY: cts route eco patch final gds
 
 cts: $(flow_dir)/4_cts.odb
 
 route: $(flow_dir)/5_route.odb
 
 eco: $(flow_dir)/5_eco.odb
+
+patch: $(flow_dir)/5_patch.odb
 
 final gds: $(flow_dir)/6_final.gds
 
@@ -59,7 +61,22 @@ $(stamp_dir)/route: $(flow_dir)/4_cts.odb $(stamp_dir)/platform always
 $(stamp_dir)/eco: $(flow_dir)/5_route.odb $(stamp_dir)/platform always
 	@$(call backend_stamp,flow/eco.tcl flow/corners.tcl flow/hold_classes.tcl,constraints/func.sdc $< $(flow_dir)/5_route.spef)
 
-$(stamp_dir)/final: $(flow_dir)/5_eco.odb $(stamp_dir)/platform always
+# functional ECO on 1.0's layout, from a gate-level patch that the two syntheses give
+patch_file = eco/fix_d3_d4.tcl
+patch_instances = u_grad=dsr_grad\$$altona_dsr.u_grad u_pass2=dsr_rs_col\$$altona_dsr.u_pass2
+
+$(flow_dir)/eco_patch.tcl: $(base_netlist) $(flow_dir)/1_synth_fix.v scripts/eco_patch.py | $(platform_dir)/config.mk
+	$(PYTHON_EXE) scripts/eco_patch.py $(base_netlist) $(flow_dir)/1_synth_fix.v --liberty $(platform_dir)/lib/NLDM \
+	  $(addprefix --instance ,$(patch_instances)) -o $@
+	diff -u $(patch_file) $@ || { echo "$(patch_file) is not the patch that the two syntheses give"; rm -f $@; exit 1; }
+
+$(stamp_dir)/patch: $(flow_dir)/5_eco.odb $(flow_dir)/eco_patch.tcl $(stamp_dir)/platform always
+	@$(call backend_stamp,flow/patch.tcl flow/corners.tcl,constraints/func.sdc $< $(flow_dir)/5_eco.spef $(patch_file))
+
+$(flow_dir)/5_patch.odb: $(stamp_dir)/patch
+	$(call pnr_run,flow/patch.tcl,5_patch,PATCH_FILE=$(CURDIR)/$(patch_file))
+
+$(stamp_dir)/final: $(flow_dir)/5_patch.odb $(stamp_dir)/platform always
 	@$(call backend_stamp,flow/finish.tcl,$<)
 
 $(flow_dir)/4_cts.odb: $(stamp_dir)/cts

@@ -37,3 +37,21 @@ test-own-checks:
 	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(checks_dir)/test_vt/$(basename $(notdir $(CHECK_DB)))_masters.txt \
 	  > $(checks_dir)/test_vt/all_slvt.txt
 	$(call expect_miss,$(vt_mix) $(checks_dir)/test_vt/all_slvt.txt --limit $(SLVT_LIMIT))
+
+# ECO start
+# The start of the patch, rebuilt from 1.0's synthesis, must give release 1.0's DEF and
+# netlist. The comparison must miss on the patched database.
+base_views = mkdir -p $(checks_dir) && $(call pnr_run,scripts/base_views.tcl,base_views_$(1), \
+	BASE_DB=$(CURDIR)/$(flow_dir)/$(1).odb BASE_OUT=$(CURDIR)/$(checks_dir)/$(1))
+base_compare = sed 's/  base\./  $(1)./' eco/base.sha256 > $(checks_dir)/$(1).sha256 && \
+	cd $(checks_dir) && sha256sum -c $(1).sha256
+
+.PHONY: check-base test-base
+
+check-base: $(flow_dir)/5_eco.odb
+	$(call base_views,5_eco)
+	$(call base_compare,5_eco)
+
+test-base: $(flow_dir)/5_patch.odb
+	$(call base_views,5_patch)
+	! ( $(call base_compare,5_patch) )

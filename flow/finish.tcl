@@ -3,7 +3,7 @@ set reports $flow_dir/reports
 file mkdir $reports
 set_thread_count $::env(NUM_CORES)
 
-read_db $flow_dir/5_eco.odb
+read_db $flow_dir/5_patch.odb
 set block [ord::get_db_block]
 
 # fill

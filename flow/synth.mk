@@ -38,21 +38,41 @@ $(platform_dir)/config.mk: $(stamp_dir)/platform
 
 platform: $(platform_dir)/config.mk
 
+# The layout is release 1.0's, and the RTL has changed since by an ECO, so the base
+# stages start from 1.0's synthesis netlist, kept in eco/. The current RTL is synthesized
+# too, as the reference of the ECO and of the equivalence check.
+base_netlist = eco/altona_dsr_1.0_synth.v.gz
+fix_results = $(flow_dir)/results/asap7/altona_dsr/fix
+fix_reports = $(flow_dir)/reports/asap7/altona_dsr/fix
+
 $(stamp_dir)/synth: $(stamp_dir)/platform always
-	@$(stamp) $@ --files $(rtl_files) constraints/func.sdc $(stamp_dir)/platform \
+	@$(stamp) $@ --files $(base_netlist) constraints/func.sdc $(stamp_dir)/platform \
 	  --settings flow/config.mk --names $(synth_settings) --text 'dont_use $(dont_use)'
 
 $(flow_dir)/1_synth.odb: $(stamp_dir)/synth | $(platform_dir)/config.mk
 	$(orfs) clean_synth
-	mkdir -p $(flow_dir)/reports
-	/usr/bin/time -f 'synth %e s' -o $(flow_dir)/reports/time_synth.txt $(orfs) synth
+	mkdir -p $(flow_dir)/reports $(flow_results)
+	gunzip -c $(base_netlist) > $(flow_results)/1_2_yosys.v
+	cp constraints/func.sdc $(flow_results)/1_2_yosys.sdc
+	/usr/bin/time -f 'synth %e s' -o $(flow_dir)/reports/time_synth.txt $(orfs) do-1_synth
 	$(call check_log,1_synth)
 	cp $(flow_results)/1_2_yosys.v $(flow_dir)/1_synth.v
 	cp $(flow_results)/1_synth.sdc $(flow_dir)/1_synth.sdc
-	cp $(flow_reports)/synth_stat.txt $(flow_dir)/synth_stat.txt
 	cp $(flow_results)/1_synth.odb $@
 
-synth: $(flow_dir)/1_synth.odb
+$(stamp_dir)/synth_fix: $(stamp_dir)/platform always
+	@$(stamp) $@ --files $(rtl_files) constraints/func.sdc $(stamp_dir)/platform \
+	  --settings flow/config.mk --names $(synth_settings) --text 'dont_use $(dont_use)'
+
+$(flow_dir)/1_synth_fix.v: $(stamp_dir)/synth_fix | $(platform_dir)/config.mk
+	$(orfs) FLOW_VARIANT=fix clean_synth
+	mkdir -p $(flow_dir)/reports
+	/usr/bin/time -f 'synth_fix %e s' -o $(flow_dir)/reports/time_synth_fix.txt $(orfs) FLOW_VARIANT=fix synth
+	! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(flow_dir)/logs/asap7/altona_dsr/fix/1_synth.log
+	cp $(fix_reports)/synth_stat.txt $(flow_dir)/synth_stat.txt
+	cp $(fix_results)/1_2_yosys.v $@
+
+synth: $(flow_dir)/1_synth.odb $(flow_dir)/1_synth_fix.v
 
 check-layers: platform
 	$(PYTHON_EXE) tech/check_layers.py $(GDS)

@@ -46,7 +46,7 @@ function_result() {
 
 step model-tests python3 -m pytest -q model
 step layer-check make --no-print-directory test-layers
-step synthesis make --no-print-directory synth
+step synthesis make --no-print-directory -j 2 synth
 step placement make --no-print-directory place
 step function function_result
 step early signoff_partial build/ci/early.log --early build/flow/3_place.odb -j 8 --out build/signoff/ci_early

@@ -32,6 +32,8 @@ signoff_pass() {
 jobs=${VIEWS_JOBS:-3}
 
 step gds make --no-print-directory gds
+step base make --no-print-directory check-base
+step base-check-fails make --no-print-directory test-base
 step views make --no-print-directory -j "$jobs" views
 step signoff signoff_pass
 step targets make --no-print-directory check-targets
@@ -44,11 +46,12 @@ step test-abstract make --no-print-directory test-abstract
 step ir-report make --no-print-directory ir-report
 step pictures make --no-print-directory pictures
 
-# The listed misses of the bench fail on the frozen RTL by design. They are run and
-# shown, and counted as a failed step only when one of them passes or cannot run.
-echo "=== bench-misses (listed misses)"
+# Listed misses of the bench, if any, are run and shown, and counted as a failed step only
+# when one of them passes or cannot run.
+echo "=== bench-misses"
 python3 scripts/bench_misses.py --work build/bench_misses
 case $? in
+  0) passed=$((passed + 1)); echo "=== bench-misses: pass, none listed" ;;
   1) echo "=== bench-misses: the listed misses still fail, as listed" ;;
   *) failed=$((failed + 1)); failures+=("bench-misses"); echo "=== bench-misses: FAIL" ;;
 esac

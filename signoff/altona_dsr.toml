@@ -9,9 +9,15 @@ patience = 3
 flow = "build/flow"
 
 [files]
-synth = "$flow/1_synth.v"
+synth = "$flow/1_synth_fix.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
+
+# release 1.1 is a functional ECO on the routed, extracted layout of release 1.0
+[frozen]
+start = "$flow/5_eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the fix of two input sequences is patched into the signed-off layout, whose pins, outline, tree and cells integration has read"
 
 [[macro]]
 name = "fakeregfile_128x64"
