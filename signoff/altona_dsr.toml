@@ -17,7 +17,24 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$flow/5_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the fix of two input sequences is patched into the signed-off layout, whose pins, outline, tree and cells integration has read"
+# the old logic of the even-word enable and of the line-store pointer, which the patch replaces
+except = [
+  "u_grad._15131_",
+  "u_pass2._09844_",
+  "u_pass2._09845_",
+  "u_pass2._09977_",
+  "u_pass2._09978_",
+  "u_pass2._09982_",
+  "u_pass2._10667_",
+  "u_pass2._10668_",
+  "u_pass2._10669_",
+  "u_pass2._10702_",
+  "u_pass2._10703_",
+  "u_pass2._10704_",
+  "u_pass2._10705_",
+  "u_pass2._10706_",
+]
+reason = "the fix of two input sequences is patched into the signed-off layout, whose pins, outline, tree and cells integration has read; the cells left out are the gates that the patch replaces and that nothing reads after it"
 
 [[macro]]
 name = "fakeregfile_128x64"
