@@ -206,16 +206,15 @@ Later findings
        scheduled row has yet to read (specification, section Line stores).
      - ``test=restart`` (the sequences of ``early_tail`` and more cuts)
    * - D5
-     - A bad frame that starts in the tail of a well-formed frame and sets
-       ``pi_sol`` and ``pi_eof`` within about 284 cycles of that frame's
-       ``pi_eof`` restarts the resampler's tail schedule, so the last output
-       row of the well-formed frame is not formed from its own rows. Found by
-       reading the RTL while fixing D4; needs markers off their beats, not a
-       short frame, since a frame's first ``pi_eof`` with a line behind it comes
-       at least 511 cycles after its ``pi_sof``.
-     - low
+     - A bad frame that follows a well-formed frame with no gap and ends with
+       ``pi_eof`` early in its second line restarts the resampler's tail
+       schedule, about 256 to 510 cycles after the well-formed frame's
+       ``pi_eof``. The last output row of the well-formed frame then starts
+       late, or is cut off, and is formed from the bad frame's lines. Found by
+       reading the RTL while fixing D4.
+     - medium
      - Open. Not fixed in release 1.1, whose ECO is limited to D3 and D4.
-     - no bench run yet
+     - ``tail_restart`` (a listed miss of ``make bench-misses``)
    * - D6
      - A ``pi_sof`` 19 to 27 beats into the first line after a well-formed frame
        ends a bad frame while the frame-gap sequence of the frame before still

@@ -235,20 +235,26 @@ with M8, M9 and their vias removed (``tech/make_platform.py``), and
 Known faults
 ------------
 
-Two input sequences that the interface specification defines give wrong
-results in this release. Both need a frame that breaks the framing rules, so a
-sensor interface that always sends whole frames never meets them.
+Release 1.1 corrects the two input sequences that gave wrong results in release
+1.0 (a bad frame whose ``pi_eof`` falls on an odd beat count, and a frame cut
+short by ``pi_sof`` 20 to 25 beats into its second line right after a
+well-formed frame). Three further sequences still give results that differ from
+the reference model. Each needs frames that break the framing rules, so a sensor
+interface that always sends whole frames never meets them.
 
 .. list-table::
    :header-rows: 1
 
    * - sequence
      - effect
-   * - a frame whose ``pi_eof`` falls on an odd beat count of a line
-     - its last pixels stay in the first line buffer, and the next frame's
-       registration votes on them (``RES_SCORE`` and the end-bin flag differ
-       from the reference model)
-   * - a frame cut short by ``pi_sof`` 20 to 25 beats into its second line,
-       with no gap in ``pi_valid``, right after a well-formed frame
-     - the last output row of the well-formed frame is read from a line store
-       that the new frame has already overwritten
+   * - a frame cut by ``pi_sof`` 19 to 27 beats into the first line after a
+       well-formed frame
+     - the cut frame's result comes about 360 cycles after the new
+       ``pi_sof``, later than the frame gap
+   * - two frames that both end while one frame-gap sequence runs
+     - one result for the two, so the frame numbers and ``FRAMES`` of all
+       later frames fall one behind
+   * - a frame that follows a well-formed frame with no gap and ends with
+       ``pi_eof`` early in its second line
+     - the last output row of the well-formed frame starts late or is cut
+       off, and is formed from the short frame's lines

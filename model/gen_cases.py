@@ -63,7 +63,8 @@ def start(pos_h=round(4 * EDGE_ROW), pos_v=2000):
 # line. Both are bad frames: their pixels and votes are undefined, and of
 # their result only what a rejected frame keeps (angle and offsets), the frame
 # number and the flags are checked. They are blank, so that the flags do not
-# depend on how the design votes in a broken stream.
+# depend on how the design votes in a broken stream. An early pi_eof before
+# line 3 also leaves the frame short of 4 lines.
 
 FAULT_CUT = 4
 FAULT_EARLY_EOF = 5
@@ -89,8 +90,8 @@ class CaseScenario(dsr.Scenario):
                 raise ValueError("the cut lies outside the frame")
             taken = index
         else:
-            if index >= command.lines * BEATS or command.fault_beat == BEATS - 1 or command.fault_line < 3:
-                raise ValueError("the early pi_eof must be on a beat of line 3 or later that is not its last")
+            if index >= command.lines * BEATS or command.fault_beat == BEATS - 1 or command.fault_line < 1:
+                raise ValueError("the early pi_eof must be on a beat of line 1 or later that is not its last")
             taken = index + 1
         if command.check_px:
             raise ValueError("the output of a bad frame is undefined")
@@ -102,6 +103,8 @@ class CaseScenario(dsr.Scenario):
         # a pi_sof inside the frame or a pi_eof off the last beat is a marker
         # error; the lines before it stay within MAX_LINES
         errors = dsr.STATUS_MARKER
+        if command.fault == FAULT_EARLY_EOF and command.fault_line < 3:
+            errors |= dsr.STATUS_OVER_HEIGHT
         if (taken + BEATS - 1) // BEATS > self.core.shadow.max_lines:
             raise ValueError("a cut or early-ending frame must stay within MAX_LINES")
         if not self.first_after_reset and command.gap < 256:
@@ -429,6 +432,25 @@ def double_cut():
     return commands + [Read(REG_STATUS), Read(REG_FRAMES), *results()]
 
 
+# beats of the early pi_eof in the second line of B
+TAIL_EOFS = (0, 12, 24, 100)
+
+
+def tail_restart():
+    """a bad frame B with gap 0 after a well-formed frame A, with its pi_eof early in its second line
+
+    B's pi_eof comes 256 cycles plus its beat after A's pi_eof. Any pi_eof
+    behind a line start restarts the tail schedule of the column pass. At beat
+    0 it meets the tail event of A's last row and at beat 12 it comes before
+    that row starts, at beats 24 and 100 while the row runs.
+    """
+    commands = restart_start()
+    for index, beat in enumerate(TAIL_EOFS):
+        commands += [bad(blank(4), gap=0, fault=FAULT_EARLY_EOF, fault_line=1, fault_beat=beat),
+                     Frame(frames.noise_frame(8, level=120, noise=40.0, seed=140 + index), gap=300)]
+    return commands + [Read(REG_STATUS), Read(REG_FRAMES), *results()]
+
+
 CASE_LIST = [
     ("workload", workload),
     ("angles", angles),
@@ -447,6 +469,7 @@ CASE_LIST = [
 REPRODUCERS = [
     ("first_line_cut", first_line_cut),
     ("double_cut", double_cut),
+    ("tail_restart", tail_restart),
 ]
 
 
