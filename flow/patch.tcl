@@ -214,18 +214,27 @@ foreach pass {1 2} {
   }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $::new_cells $inst] < 0 } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# the cells named move into legal sites, and every other cell is locked where it is
+proc legalize { movable } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $movable [$inst getName]] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+set new_names {}
+foreach inst $::new_cells {
+  lappend new_names [$inst getName]
 }
-check_placement -verbose
+legalize $new_names
 
 set out [open $summary a]
 puts $out "patch: [llength $::new_cells] cells added, [llength $removed] removed\
@@ -346,18 +355,7 @@ foreach name $repaired {
 }
 close $out
 if { [llength $repaired] } {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && [lsearch -exact $repaired [$inst getName]] < 0 } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize $repaired
   route_changed $pins_before repair
   foreach name $repaired {
     lappend ::new_cells [$block findInst $name]

@@ -406,31 +406,26 @@ def make_patch(old, new, prefix, functions, compiled, seed):
         rewires.append((old_name, old_net, build(new_net)))
 
     # old cells that only the rewired sinks read
-    live = set()
-    stack = [net for name, net in old.sinks.items() if name not in {r[0] for r in rewires}]
+    def reached(stack):
+        found = set()
+        while stack:
+            net = stack.pop()
+            if net in found:
+                continue
+            found.add(net)
+            driver = old.drivers.get(net)
+            if driver and driver[0] == "cell" and net not in old.leaves:
+                kind, connections = old.cells[driver[1]]
+                stack += [connections[pin] for pin in functions[kind][0] if connections.get(pin) is not None]
+        return found
+
+    rewired = {name for name, _, _ in rewires}
+    stack = [net for name, net in old.sinks.items() if name not in rewired]
     stack += [source[1] for _, _, source in rewires if source[0] == "old"]
     for _, _, _, pins, _, _ in cells:
         stack += [source[1] for _, source in pins if source[0] == "old"]
-    while stack:
-        net = stack.pop()
-        if net in live:
-            continue
-        live.add(net)
-        driver = old.drivers.get(net)
-        if driver and driver[0] == "cell" and net not in old.leaves:
-            kind, connections = old.cells[driver[1]]
-            stack += [connections[pin] for pin in functions[kind][0] if connections.get(pin) is not None]
-    before = set()
-    stack = [net for _, net in old.sinks.items()]
-    while stack:
-        net = stack.pop()
-        if net in before:
-            continue
-        before.add(net)
-        driver = old.drivers.get(net)
-        if driver and driver[0] == "cell" and net not in old.leaves:
-            kind, connections = old.cells[driver[1]]
-            stack += [connections[pin] for pin in functions[kind][0] if connections.get(pin) is not None]
+    live = reached(stack)
+    before = reached(list(old.sinks.values()))
     dead = sorted({old.drivers[net][1] for net in before - live
                    if old.drivers.get(net, ("",))[0] == "cell" and net not in old.leaves})
     return changed, (cells, rewires), dead

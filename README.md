@@ -83,12 +83,13 @@ with numpy, and pytest (installed by `.ci/run` when missing).
 ## Use
 
     make ci          # the test command: everything that CI runs
-    make synth       # synthesis of the full design
+    make synth       # release 1.0's synthesis into the database, and synthesis of the current RTL
     make place       # floorplan, scan, power grid and placement
-    make gds         # clock trees, routing, the ECO stage, fill and GDS
+    make gds         # clock trees, routing, the ECO stages, the 1.1 patch, fill and GDS
     make views       # hand-off views into build/views (then check-abstract, test-abstract)
     make ir-report pictures   # drop per rail with maps, layout and density pictures
-    make bench-misses         # the listed bench misses, which fail on the frozen RTL
+    make bench-misses         # the listed bench misses, which fail on the current RTL
+    make check-base  # the ECO's start against release 1.0's DEF and netlist
     make signoff     # the flow to GDS, signoff run and the own checks (hours)
     make check-targets scan-flush reset-xcheck vt-mix
     make bench       # signoff run --only lock,design,bench
