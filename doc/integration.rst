@@ -5,6 +5,29 @@ Altona-DSR is one flat hard block, ``altona_dsr``, placed eight times in the
 image processor, once for each 1,024-pixel tap group. These notes give what the
 chip level must provide and what it receives.
 
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the layout of release 1.0. Pins, outline,
+clock tree and the placement of every cell but 14 replaced gates are those of
+1.0, and the LEF and both SDC files are byte for byte 1.0's. A chip level built
+on 1.0 reads the new Liberty views and netlist and needs no other change. The
+patch adds small loads on nets near the changed logic, so the timing views
+moved slightly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - change from 1.0
+   * - port setup and hold arcs
+     - at most 0.30 ps (``scan_in[25]`` at SS), and at most 0.20 ps on the
+       functional ports (``s_axi_araddr[2]`` at TT)
+   * - clock latency (``clk``, SS)
+     - 239.71 to 239.69 ps at the latest register
+   * - cell area in the views
+     - 10,805.961 to 10,807.653 um2
+
 Clocks
 ------
 

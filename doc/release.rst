@@ -1,7 +1,215 @@
-Altona-DSR release 1.0
-======================
+Altona-DSR releases
+===================
 
-Release 1.0 of ``altona_dsr`` is commit a5a840d. From a clean clone of that
+Release 1.1
+-----------
+
+Release 1.1 is commit b5c8869. It corrects two input sequences on which release
+1.0 differed from the specification (design review D3 and D4) by a functional
+ECO on 1.0's routed layout. Pins, outline, clock tree and every other cell stay
+as released. From a clean clone with an empty ``build/``, ``make signoff``
+rebuilt 1.0's layout, applied the patch, wrote the views and ran the sign-off
+and the project's own checks, and passed all 14 steps (run rel11, 3 hours 6
+minutes with other runs beside it). Both it and the sign-off command with the
+release bars on the same build (run rel11r) ended with::
+
+   SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
+
+Commits after b5c8869 change only the documents, the run records and the
+recorded figures, so a build of any of them gives the same files.
+
+What changed
+~~~~~~~~~~~~
+
+* Gradient unit (D3). The clock gate of the even-beat register now takes its
+  enable from the beat count as seen at the line start, so a bad frame that
+  ends on an odd beat count leaves nothing in the next frame's line-buffer
+  words. The patch moves the gate's enable onto the net that already drives
+  LB0's read enable, which has that function.
+* Resampler (D4). A line start no longer moves the line-store pointer onto a
+  store that a scheduled row has yet to read (specification, section Line
+  stores). The patch adds 31 cells in front of the four pointer and
+  pending-row registers of the column pass and removes the 13 gates that fed
+  them.
+
+Only bad frames meet either change, so every well-formed stream gives the same
+outputs as in release 1.0. The bench run ``restart`` holds the two sequences
+with the boundary cases (``pi_eof`` counts 1, 2, 254 and 255, cuts 19, 20, 25
+and 26 beats into the line) and passes on the RTL and on the final netlist.
+
+Build
+~~~~~
+
+The fixed RTL no longer synthesizes to 1.0's netlist, so the base stages
+start from 1.0's synthesis netlist, kept in ``eco/altona_dsr_1.0_synth.v.gz``.
+It is the file that Yosys wrote in run release1 (commit a5a840d), compressed
+with ``gzip -9 -n``. From it the flow gives a ``1_synth.odb`` byte for byte
+1.0's, and then the same stages to ``5_eco.odb``. ``make check-base`` compares
+the DEF and netlist of that database with 1.0's (``eco/base.sha256``) and
+passed in run rel11, and ``make test-base`` sees the comparison miss on the
+patched database.
+
+The current RTL is synthesized beside it (``build/flow/1_synth_fix.v``), which
+is the reference of the equivalence check. ``scripts/eco_patch.py`` compares
+the two netlists register by register on random vectors, copies the new logic
+of each register whose next state changed, reusing every old net of the same
+function, and lists the old gates that nothing reads afterwards. Its output is
+committed as ``eco/fix_d3_d4.tcl``, and make regenerates it and stops if the
+two differ. The patch stage (``flow/patch.tcl``) applies it to ``5_eco.odb``
+with the parasitics of 1.0's extraction, removes the unread gates, legalizes
+the new cells in free sites beside the cells that they connect to with all
+other cells locked, routes the changed nets again (incremental global route,
+then detailed route), extracts, and runs a repair round in which only the new
+cells and the changed nets may change. No path missed, so the repair round
+changed nothing. Fill and GDS follow as in 1.0.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The ``[frozen]`` table of the sign-off compares the final layout with
+``5_eco.odb``, 1.0's routed and extracted block before fill. It keeps ports,
+pins, pin order, outline, clock tree and placement, except the 14 replaced
+gates, which it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``cells_added``
+     - 31 (4 AND2, 3 AND3, 3 AO21, 3 INV, 3 XNOR2, 2 MAJ, 2 NAND2, 2 OA211,
+       2 OAI21, 2 OR2, 2 OR3, 1 AND4, 1 AO221, 1 XOR2)
+   * - ``cells_removed``
+     - 14
+   * - ``cells_resized``, ``cells_moved``
+     - 0, 0
+   * - ``nets_rerouted``
+     - 85 (64 whose pins changed, and neighbours that the router moved)
+
+Equivalence proves the final netlist equal to the resynthesized RTL with no
+undecided point: 157 of 157 outputs, 7,963 of 7,963 registers and 1,752 of
+1,752 macro inputs. The comparison with the RTL is as in 1.0.
+
+Results of 1.1
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - setup slack, ``func``, SS and FF
+     - +116.2 ps, +335.2 ps
+     - +116.2 ps, +336.5 ps
+   * - setup slack, ``shift``, SS
+     - +4,532 ps
+     - +4,532 ps
+   * - hold slack, FF and SS
+     - +4.4 ps, +27.1 ps
+     - +4.4 ps, +26.9 ps
+   * - worst path through the new logic (flow extraction)
+     - none
+     - setup +316.1 ps at SS, hold +58.3 ps at FF
+   * - slew, capacitance, fanout
+     - within the limits
+     - within the limits
+   * - static drop per rail at TT
+     - VDD 1.80%, VSS 1.87%
+     - VDD 1.80%, VSS 1.87%
+   * - M6 and M7 strap share of tracks
+     - 23.6%, 21.6%
+     - 23.6%, 21.6%
+   * - SLVT share of cells
+     - 13.4%
+     - 13.4% (of 51,130 cells)
+   * - scan chains
+     - 32, longest 251, all flushed
+     - 32, longest 251, all flushed
+   * - power, workload at TT
+     - 121.0 mW
+     - 121.0 mW
+
+The worst setup path through the new logic ends at
+``u_pass2/pending_centre[0]`` and the worst hold path starts at
+``u_pass2/tail_left[0]`` (``build/flow/reports/patch_setup.txt`` and
+``patch_hold.txt``).
+
+DRC judges 46 of the die's 228 windows in a run. The patch touched 37 windows
+(new cells and the wires of the 85 rerouted nets, by
+``scripts/patch_windows.py`` from the start and final DEF). The default draw
+of run rel11 judged 11 of them, and six more draws (``--only drc --seed``
+34, 25, 2, 12, 10 and 5, on the GDS of run eco1, whose DEF is byte for byte
+rel11's) judged the rest. All seven passed, with no marker beyond the classes that stock blocks show. Together the seven draws
+judged all 37 and 164 of the 228 windows.
+
+Files of 1.1
+~~~~~~~~~~~~
+
+The GDS, netlist and parasitics are build products of run rel11. The text
+views are committed in ``views/`` and are byte for byte the ones that rel11
+wrote. The DEF, netlist and parasitics of rel11 are byte for byte those of the
+stage-by-stage build eco1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/flow/6_final.gds``
+     - ``b4a91ab048d0ed684f786f537ec1d33fbff8fc3e7ce884240bace765d6b3b81b``
+       (changes with every build, in the time stamps of its structures)
+   * - ``build/flow/6_final.def``
+     - ``f04921f01784f14473432af68dc2895f4a5d5eea528fa4a6ba7842e42035ee26``
+   * - ``build/views/altona_dsr.v``
+     - ``46bb0470112c32ee3be9d254b1c3c3a30dca282098380088c999430a6519ab25``
+   * - ``build/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``, without
+       the ``*DATE`` line
+     - ``12ed6c0bca53c2573387e6ae61b2084ad5cd780682eb89c62ad8e72d18e75abc``
+       (one extraction, three copies)
+   * - ``views/altona_dsr.lef``
+     - ``ca2d307d3057bea8ff919d9b5d2aa38ae21b8de2b23fb1fd82f4c13bac2dc6be``
+   * - ``views/altona_dsr_ss.lib``
+     - ``2d22e8a6112bdca81595fce0dae80d7cd4c0b245dbf9eb7ff1c6c0840502d2e8``
+   * - ``views/altona_dsr_tt.lib``
+     - ``ad47a2c8558636c60c7882b823817a563a6503dcfcfb1a19021cfcfe52b79a75``
+   * - ``views/altona_dsr_ff.lib``
+     - ``064b447b70ecf313a6eee72220eb02b56dbc94324cad801082fba5f93733ade9``
+   * - ``views/altona_dsr_func.sdc``
+     - ``bef2d16767a548ec36139086339db76e5839a8e3b6c1b055f46dcbbbe0dbf8d1``
+   * - ``views/altona_dsr_shift.sdc``
+     - ``0acb080bc20e7af8124a25df420a9298ffe86ad0d76d203bf6f95ddfebeeaf0d``
+
+The SPEF sum is taken without its ``*DATE`` line, which holds the time of the
+extraction (``grep -v '^\*DATE' FILE | sha256sum``). Every other sum but the
+GDS's is of the whole file.
+
+The LEF and both SDC files are byte for byte those of release 1.0. The Liberty
+views changed by the patch's small loads: port arcs by at most 0.30 ps
+(``scan_in[25]`` at SS), clock latencies by 0.02 ps and the cell area by
+1.692 um2 (integration notes, section Release 1.1).
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+- Three input sequences still differ from the model (design review D5, D6 and
+  D7). Each needs a bad frame, and each is a listed miss of the bench (``make
+  bench-misses``), which fails on this release. D5 was found while fixing D4
+  and is a fault of the same tail schedule.
+- The store-pointer hold for the frame's last row (``tail_reads``) is reached
+  only by sequences that also meet D7, so no passing bench run covers it.
+- Mutant 103 now survives the default draw (17 of 20 in control logic), since
+  the fix took away the sequence that caught it. It changes only a bad frame's
+  own output and is argued equivalent.
+- The items of 1.0 below that are not about D3 and D4 still hold: timing views
+  with the latest clock-to-output only, the macro's typical-only abstract view,
+  three compare points of the RTL comparison on random cycles, and CI above its
+  20-minute aim.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit a5a840d. From a clean clone of that
 commit with an empty ``build/``, ``make signoff`` built the block from its RTL
 to GDS, wrote the hand-off views, ran the sign-off command and the project's
 own checks, and passed every step (run release1, 2 hours 8 minutes). The
@@ -13,8 +221,8 @@ ended with::
 Commits after a5a840d change only the documents, the CI script and the run
 records, so a build of any of them gives the same files.
 
-Results
--------
+Results of 1.0
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -42,8 +250,8 @@ Results
    * - die
      - 180.144 x 114.480 um, 12 macros
 
-Files
------
+Files of 1.0
+~~~~~~~~~~~~
 
 The GDS, netlist and parasitics are build products of the release build. The
 text views are committed in ``views/`` and are byte for byte the ones that the
@@ -58,8 +266,9 @@ release build wrote.
      - ``7f61c864e5a429e8547cc40910a6c2370d3eb1a57d1fc33c33a0c74646f5e5ee``
    * - ``build/views/altona_dsr.v``
      - ``c05203db9b0f43726d822f3ed35b208b60953df4bf2b35b7acbf963d093fd50e``
-   * - ``build/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - ``d5fb96c61a5b30f70b757598e90a4b1741bbf6518a23c6da4704d78c3d46e9b6``
+   * - ``build/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``, without
+       the ``*DATE`` line
+     - ``bb94b533c536ba8c9033f84f20abbd0cbe03888911717b54884822b23f581525``
        (one extraction, three copies)
    * - ``views/altona_dsr.lef``
      - ``ca2d307d3057bea8ff919d9b5d2aa38ae21b8de2b23fb1fd82f4c13bac2dc6be``
@@ -77,17 +286,22 @@ release build wrote.
 The DEF and the netlist of the release build are byte for byte those of the
 earlier stage-by-stage build that run full6 signed off. The GDS differs from
 that build's only in the time stamps of its structures, so its checksum
-changes with every build.
+changes with every build. The SPEF carries the time of its extraction in its
+``*DATE`` line, so its sum is taken without that line
+(``grep -v '^\*DATE' FILE | sha256sum``). The sum that these notes first gave
+for it, ``d5fb96c6...``, was of the file with that line and is not
+reproduced by a rebuild.
 
-Open items
-----------
+Release 1.0 stays buildable from its commit: a clone of a5a840d with an empty
+``build/`` and ``make signoff`` gives these files again.
+
+Open items of 1.0
+~~~~~~~~~~~~~~~~~
 
 - Two input sequences give wrong results (design review D3 and D4, listed in
   the integration notes under known faults). Both need a malformed frame. They
   stay as listed misses of the bench (``make bench-misses``), which fail on this
-  release. A fix changes the RTL after its freeze, so it is made as an ECO with
-  its own sign-off, or the specification is changed to leave those outputs
-  undefined.
+  release. Release 1.1 fixes both.
 - The timing views give the latest clock-to-output of each arc only. At FF the
   earliest is up to 9.1 ps earlier on the functional outputs and 14.2 ps on
   ``scan_out``, and the chip level must keep that hold margin.

@@ -114,6 +114,26 @@ Runs
      - 0; DRC and LVS pass
      - as closure5 (DEF and netlist byte for byte)
      - release1.rst
+   * - eco1
+     - b5c8869
+     - patch stage on the release 1.0 layout, stage by stage, then fill, GDS and views
+     - +0.116 (SS)
+     - 0
+     - +0.0044 (FF)
+     - 0
+     - 0; DRC on the 37 windows that the patch touched (six ``--seed`` draws)
+     - 31 cells added, 14 removed
+     - release11.rst
+   * - rel11, rel11r
+     - b5c8869
+     - clean ``make signoff``: 1.0 base, patch, views, sign-off and own checks, then ``--release``
+     - +0.116 (SS)
+     - 0
+     - +0.0044 (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - 51,130 cells; DEF byte for byte eco1's
+     - release11.rst
 
 Function runs (``signoff run --only``):
 
@@ -146,3 +166,9 @@ Function runs (``signoff run --only``):
      - lock, design, bench, coverage, mutants
      - 12 runs pass; 28 of 30 and 18 of 20 mutants, lines 99.1%, branches 96.75%
      - mutants2.rst
+   * - mut5, mut5s1
+     - 6d181bb
+     - lock, design, bench, coverage, mutants (default draw, then ``--seed 1``)
+     - 12 runs pass; 28 of 30 and 17 of 20 mutants, lines 99.1%, branches
+       96.75%; the seed-1 draw 25 of 30 and 17 of 20
+     - mutants3.rst

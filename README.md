@@ -7,51 +7,57 @@ six angle bins, reports the angle and the street-edge offsets, and deskews the
 4 Gpixel/s stream with a three-pass shear. It is implemented on ASAP7 with M8 and
 M9 removed (seven metals) at 1.0 GHz, with twelve 128x64 register-file macros.
 
-![routed layout](runs/release1_small.png)
+![routed layout](runs/release11_small.png)
 
-Layout of release 1.0 (run release1): line buffers on the west edge, six vote
+Layout of release 1.1 (run rel11): line buffers on the west edge, six vote
 banks in two rows of three in the middle, the four line stores on the east
 edge, the M6 and M7 straps over the macro rows, and the scan ports spread along
-the south edge under their chains. A larger picture is
-`runs/closure4_layout.png` and the cell density `runs/closure4_density.png`
-(the same floorplan and placement).
+the south edge under their chains. Release 1.1 is release 1.0's layout with a
+31-cell patch in the column pass. A larger picture of that floorplan is
+`runs/closure4_layout.png` and the cell density `runs/closure4_density.png`.
 
 ## Targets and results
 
-Run release1 is `make signoff` from a clean clone of commit a5a840d with an
-empty `build/`, and release1r is `signoff run --release` on that build.
+Run rel11 is `make signoff` from a clean clone of commit b5c8869 with an empty
+`build/`, and rel11r is `signoff run --release` on that build. Run eco1 is the
+stage-by-stage build of the same commit on which the extra DRC draws ran.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| throughput (`bench_px_per_kcycle`) | at least 4000 | 4000 | a5a840d, release1 |
-| latency (`bench_max_latency_cycles`) | at most 800 | 560 | a5a840d, release1 |
-| frame-gap update (`bench_max_update_cycles`) | at most 256 | 195 | a5a840d, release1 |
+| throughput (`bench_px_per_kcycle`) | at least 4000 | 4000 | b5c8869, rel11 |
+| latency (`bench_max_latency_cycles`) | at most 800 | 560 | b5c8869, rel11 |
+| frame-gap update (`bench_max_update_cycles`) | at most 256 | 195 | b5c8869, rel11 |
 | angle error, clean edge, 6 bins | one bin step (2752 units) | 1474 units (0.0225 degree) | 1190372, model test_angle_sweep |
-| bench runs on RTL | all pass | 12 of 12 runs; coverage 99.1% of lines, 96.75% of branches | a5a840d, release1 |
-| listed bench misses (`make bench-misses`) | none | 2 fail: `early_eof`, `early_tail` (design review D3, D4) | a5a840d, release1 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (the other four argued equivalent in `runs/mutants2.rst`) | a5a840d, release1 |
-| setup slack, sign-off | at least 0 | +116.2 ps func SS, +4532 ps shift SS | a5a840d, release1 |
-| hold slack, sign-off | at least 0 | +4.4 ps at FF, +27.1 ps at SS | a5a840d, release1 |
-| slew, capacitance, fanout | Liberty's limits | none over | a5a840d, release1 |
-| hold buffers | (none set) | 2,107 after the tree, 681 on the global routes, 2 in the ECO (full1: 5,040 after the tree) | 888dd1c, closure4 and closure5 |
-| longest scan-port net | at most 60 um (own target) | 49.0 um (193.4 um with the floorplan's ports) | a5a840d, release1 |
-| router violations after detailed routing | none | 0 | a5a840d, release1 |
-| routing, DRC, LVS | no new class | pass (DRC on 46 of 228 windows a run; five draws, at least 121 windows, all pass) | a5a840d, release1 and its DRC draws |
-| die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | a5a840d, release1 |
-| utilization at floorplan | 50% | 49.9% | a5a840d, release1 |
-| M6 and M7 strap track share | at most 25% each | 23.6%, 21.6% | a5a840d, release1 |
-| static drop per rail, final layout at TT | block share 2.0% | VDD 1.80%, VSS 1.87% (`signoff ir` passes) | a5a840d, release1 |
-| SLVT share of cells | at most 32% | 13.4% | a5a840d, release1 |
-| scan chains | at most 400 flip-flops each | 32 chains, longest 251, each flushed | a5a840d, release1 |
-| no shape above M7 in the GDS | none | pass | a5a840d, release1 |
-| hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`), byte for byte | a5a840d, release1 |
-| abstract against flat timing (`make check-abstract`) | within 1 ps | 874 arcs a corner, 0.00 ps | a5a840d, release1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed, in both runs | a5a840d, release1 and release1r |
+| bench runs on RTL and final netlist | all pass | 12 of 12 runs on RTL, 24 of 24 gate-level items (synthesis and final netlist); coverage 99.1% of lines, 96.75% of branches | b5c8869, rel11 |
+| listed bench misses (`make bench-misses`) | none | 3 fail: `first_line_cut`, `double_cut`, `tail_restart` (design review D6, D7, D5) | b5c8869, rel11 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (the other five argued equivalent in `runs/mutants2.rst` and `runs/mutants3.rst`) | b5c8869, rel11 |
+| setup slack, sign-off | at least 0 | +116.2 ps func SS, +4532 ps shift SS | b5c8869, rel11 |
+| hold slack, sign-off | at least 0 | +4.4 ps at FF, +26.9 ps at SS | b5c8869, rel11 |
+| slew, capacitance, fanout | Liberty's limits | none over | b5c8869, rel11 |
+| ECO against release 1.0 (`[frozen]`) | ports, pins, pin order, outline, tree, placement kept | all kept; 31 cells added, 14 replaced gates removed, 0 resized or moved, 85 nets rerouted | b5c8869, rel11 |
+| final netlist against resynthesized RTL (`equiv`) | proved | proved, 7963 of 7963 registers, no undecided point | b5c8869, rel11 |
+| ECO start against release 1.0 (`make check-base`) | same DEF and netlist | equal (sha256 of both) | b5c8869, rel11 |
+| longest scan-port net | at most 60 um (own target) | 49.0 um | b5c8869, rel11 |
+| router violations after detailed routing | none | 0 in the patch stage | b5c8869, rel11 |
+| routing, DRC, LVS | no new class | pass; DRC on 46 of 228 windows a run, and six more draws judged all 37 windows that the patch touched (164 of the 228 windows with the default draw) | b5c8869, rel11 and eco1 |
+| die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | b5c8869, rel11 |
+| utilization at floorplan | 50% | 49.9% | b5c8869, rel11 |
+| M6 and M7 strap track share | at most 25% each | 23.6%, 21.6% | b5c8869, rel11 |
+| static drop per rail, final layout at TT | block share 2.0% | VDD 1.80%, VSS 1.87% (`signoff ir` passes) | b5c8869, rel11 |
+| SLVT share of cells | at most 32% | 13.4% of 51,130 | b5c8869, rel11 |
+| scan chains | at most 400 flip-flops each | 32 chains, longest 251, each flushed | b5c8869, rel11 |
+| no shape above M7 in the GDS | none | pass | b5c8869, rel11 |
+| hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`) | b5c8869, rel11 |
+| abstract against flat timing (`make check-abstract`) | within 1 ps | 874 arcs a corner, 0.00 ps | b5c8869, rel11 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in both runs | b5c8869, rel11 and rel11r |
 
-The block is signed off and released as 1.0 (`doc/release.rst`, with the
-checksums of the GDS, netlist and parasitics). `signoff/pending` is empty. The
-RTL is frozen at commit 8495286. Two input sequences that the specification
-defines give wrong outputs on it (design review D3 and D4). Both need a
+The block is signed off and released as 1.1 (`doc/release.rst`, with the
+checksums of the GDS, netlist and parasitics). Release 1.1 is a functional ECO
+on the layout of release 1.0 that corrects design review D3 and D4. The base
+stages start from release 1.0's synthesis netlist in `eco/`, and the patch in
+`eco/fix_d3_d4.tcl` is derived from the two syntheses by `scripts/eco_patch.py`.
+`signoff/pending` is empty. Three more input sequences that the specification
+defines give wrong outputs (design review D5, D6 and D7). Each needs a
 malformed frame, and they stand as listed misses of the bench, which `make
 bench-misses` runs. Other open items are listed in the release notes.
 
@@ -72,6 +78,7 @@ bench-misses` runs. Other open items are listed in the release notes.
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and run records |
 | `views/` | hand-off views (LEF, Liberty per corner, SDC per mode, scan chains), generated by `make views` |
+| `eco/` | release 1.0's synthesis netlist, the gate-level patch of release 1.1 and the checksums of its start |
 
 ## Tools
 
