@@ -11,7 +11,11 @@ own checks, and ended with::
    signoff: 14 passed, 0 failed
 
 ``signoff run signoff/altona_dsr.toml --release`` on the same build (run
-rel11r) gave the same verdict.
+rel11r) gave the same verdict. ``signoff run --record`` on it (run rel11rec,
+SIGNOFF PASS with ``record`` not applicable, since it writes the figures)
+renewed ``runs/signoff.csv``: cell area 7,504.59 um2, setup +0.116242 ns, hold
++0.004387 ns, power 121.004 mW, 47,270 synthesized cells and 283,770 um of
+wire.
 
 The base
 --------
