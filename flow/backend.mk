@@ -37,7 +37,10 @@ export ECO_ROUNDS = 2
 # fill
 export FINAL_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-.PHONY: cts route eco patch final gds
+# the database that the views and the sign-off of the ECO configuration read
+release_stage = 5_patch11
+
+.PHONY: cts route eco patch final gds base-gds print-release-stage
 
 cts: $(flow_dir)/4_cts.odb
 
@@ -45,9 +48,11 @@ route: $(flow_dir)/5_route.odb
 
 eco: $(flow_dir)/5_eco.odb
 
-patch: $(flow_dir)/5_patch.odb
+patch: $(flow_dir)/$(release_stage).odb
 
 final gds: $(flow_dir)/6_final.gds
+
+base-gds: $(flow_dir)/6_base.gds
 
 backend_stamp = $(stamp) $@ --scripts $(1) --files $(2) $(stamp_dir)/platform \
 	--settings flow/backend.mk --text 'dont_use $(dont_use)'
@@ -61,23 +66,42 @@ $(stamp_dir)/route: $(flow_dir)/4_cts.odb $(stamp_dir)/platform always
 $(stamp_dir)/eco: $(flow_dir)/5_route.odb $(stamp_dir)/platform always
 	@$(call backend_stamp,flow/eco.tcl flow/corners.tcl flow/hold_classes.tcl,constraints/func.sdc $< $(flow_dir)/5_route.spef)
 
-# functional ECO on 1.0's layout, from a gate-level patch that the two syntheses give
-patch_file = eco/fix_d3_d4.tcl
-patch_instances = u_grad=dsr_grad\$$altona_dsr.u_grad u_pass2=dsr_rs_col\$$altona_dsr.u_pass2
+# functional ECOs, each a gate-level patch that two syntheses give, applied to the routed
+# and extracted block of the release before it
+patch_1.1 = eco/fix_d3_d4.tcl
+start_1.1 = 5_eco
+chains_1.1 = $(flow_dir)/reports/scan_chains_cts.txt
+synth_before_1.1 = $(flow_dir)/1_synth.v
+instances_1.1 = u_grad=dsr_grad\$$altona_dsr.u_grad u_pass2=dsr_rs_col\$$altona_dsr.u_pass2
 
-$(flow_dir)/eco_patch.tcl: $(base_netlist) $(flow_dir)/1_synth_fix.v scripts/eco_patch.py | $(platform_dir)/config.mk
-	$(PYTHON_EXE) scripts/eco_patch.py $(base_netlist) $(flow_dir)/1_synth_fix.v --liberty $(platform_dir)/lib/NLDM \
-	  $(addprefix --instance ,$(patch_instances)) -o $@
-	diff -u $(patch_file) $@ || { echo "$(patch_file) is not the patch that the two syntheses give"; rm -f $@; exit 1; }
 
-$(stamp_dir)/patch: $(flow_dir)/5_eco.odb $(flow_dir)/eco_patch.tcl $(stamp_dir)/platform always
-	@$(call backend_stamp,flow/patch.tcl flow/corners.tcl,constraints/func.sdc $< $(flow_dir)/5_eco.spef $(patch_file))
+print-release-stage:
+	@echo $(release_stage)
 
-$(flow_dir)/5_patch.odb: $(stamp_dir)/patch
-	$(call pnr_run,flow/patch.tcl,5_patch,PATCH_FILE=$(CURDIR)/$(patch_file))
+define eco_stage
+$$(flow_dir)/eco_patch_$(1).tcl: $$(synth_before_$(1)) $$(flow_dir)/1_synth_$(1).v scripts/eco_patch.py | $$(platform_dir)/config.mk
+	$$(PYTHON_EXE) scripts/eco_patch.py $$(synth_before_$(1)) $$(flow_dir)/1_synth_$(1).v --liberty $$(platform_dir)/lib/NLDM \
+	  $$(addprefix --instance ,$$(instances_$(1))) -o $$@
+	diff -u $$(patch_$(1)) $$@ || { echo "$$(patch_$(1)) is not the patch that the two syntheses give"; rm -f $$@; exit 1; }
 
-$(stamp_dir)/final: $(flow_dir)/5_patch.odb $(stamp_dir)/platform always
-	@$(call backend_stamp,flow/finish.tcl,$<)
+$$(stamp_dir)/patch_$(1): $$(flow_dir)/$$(start_$(1)).odb $$(flow_dir)/eco_patch_$(1).tcl $$(stamp_dir)/platform always
+	@$$(call backend_stamp,flow/patch.tcl flow/corners.tcl,constraints/func.sdc $$< $$(flow_dir)/$$(start_$(1)).spef \
+	  $$(chains_$(1)) $$(patch_$(1))) 'start $$(start_$(1))'
+
+$$(flow_dir)/5_patch$(subst .,,$(1)).odb: $$(stamp_dir)/patch_$(1)
+	$$(call pnr_run,flow/patch.tcl,5_patch$(subst .,,$(1)), \
+	  PATCH_FILE=$$(CURDIR)/$$(patch_$(1)) PATCH_START=$$(start_$(1)) PATCH_STAGE=5_patch$(subst .,,$(1)) \
+	  PATCH_CHAINS=$$(CURDIR)/$$(chains_$(1)))
+endef
+
+$(foreach release,$(eco_releases),$(eval $(call eco_stage,$(release))))
+
+$(stamp_dir)/final: $(flow_dir)/$(release_stage).odb $(stamp_dir)/platform always
+	@$(call backend_stamp,flow/finish.tcl,$<) 'start $(release_stage)'
+
+# release 1.0's own fill and stream, for the sign-off of the frozen design
+$(stamp_dir)/final_base: $(flow_dir)/5_eco.odb $(stamp_dir)/platform always
+	@$(call backend_stamp,flow/finish.tcl,$<) 'start 5_eco'
 
 $(flow_dir)/4_cts.odb: $(stamp_dir)/cts
 	$(call pnr_run,flow/cts.tcl,4_cts)
@@ -90,7 +114,13 @@ $(flow_dir)/5_eco.odb: $(stamp_dir)/eco
 
 # The layer check runs on the stream, and a GDS that fails it is removed.
 $(flow_dir)/6_final.gds: $(stamp_dir)/final
-	$(call pnr_run,flow/finish.tcl,6_final)
+	$(call pnr_run,flow/finish.tcl,6_final,FINAL_START=$(release_stage) FINAL_STAGE=6_final)
 	$(PYTHON_EXE) tech/check_layers.py $@ || { rm -f $@; exit 1; }
+
+$(flow_dir)/6_base.gds: $(stamp_dir)/final_base
+	$(call pnr_run,flow/finish.tcl,6_base,FINAL_START=5_eco FINAL_STAGE=6_base)
+	$(PYTHON_EXE) tech/check_layers.py $@ || { rm -f $@; exit 1; }
+
+$(flow_dir)/6_base.odb: $(flow_dir)/6_base.gds
 
 $(flow_dir)/6_final.odb $(flow_dir)/6_final.v: $(flow_dir)/6_final.gds

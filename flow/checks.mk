@@ -38,20 +38,29 @@ test-own-checks:
 	  > $(checks_dir)/test_vt/all_slvt.txt
 	$(call expect_miss,$(vt_mix) $(checks_dir)/test_vt/all_slvt.txt --limit $(SLVT_LIMIT))
 
-# ECO start
-# The start of the patch, rebuilt from 1.0's synthesis, must give release 1.0's DEF and
-# netlist. The comparison must miss on the patched database.
-base_views = mkdir -p $(checks_dir) && $(call pnr_run,scripts/base_views.tcl,base_views_$(1), \
+# ECO starts
+# Each ECO starts from a database that make rebuilds: release 1.0's routed block from the
+# locked RTL, and release 1.1's patched block from it. Each must give the DEF and netlist
+# of the release that it stands for, and the comparison must miss on the stage after it.
+db_views = mkdir -p $(checks_dir) && $(call pnr_run,scripts/base_views.tcl,base_views_$(1), \
 	BASE_DB=$(CURDIR)/$(flow_dir)/$(1).odb BASE_OUT=$(CURDIR)/$(checks_dir)/$(1))
-base_compare = sed 's/  base\./  $(1)./' eco/base.sha256 > $(checks_dir)/$(1).sha256 && \
-	cd $(checks_dir) && sha256sum -c $(1).sha256
+db_compare = sed 's/  $(2)\./  $(1)./' eco/$(2).sha256 > $(checks_dir)/$(1)_$(2).sha256 && \
+	cd $(checks_dir) && sha256sum -c $(1)_$(2).sha256
 
-.PHONY: check-base test-base
+.PHONY: check-base test-base check-release11 test-release11
 
 check-base: $(flow_dir)/5_eco.odb
-	$(call base_views,5_eco)
-	$(call base_compare,5_eco)
+	$(call db_views,5_eco)
+	$(call db_compare,5_eco,base)
 
-test-base: $(flow_dir)/5_patch.odb
-	$(call base_views,5_patch)
-	! ( $(call base_compare,5_patch) )
+test-base: $(flow_dir)/5_patch11.odb
+	$(call db_views,5_patch11)
+	! ( $(call db_compare,5_patch11,base) )
+
+check-release11: $(flow_dir)/5_patch11.odb
+	$(call db_views,5_patch11)
+	$(call db_compare,5_patch11,release_1.1)
+
+test-release11: $(flow_dir)/5_eco.odb
+	$(call db_views,5_eco)
+	! ( $(call db_compare,5_eco,release_1.1) )

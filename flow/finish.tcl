@@ -1,9 +1,10 @@
 set flow_dir $::env(FLOW_DIR)
 set reports $flow_dir/reports
+set final $flow_dir/$::env(FINAL_STAGE)
 file mkdir $reports
 set_thread_count $::env(NUM_CORES)
 
-read_db $flow_dir/5_patch.odb
+read_db $flow_dir/$::env(FINAL_START).odb
 set block [ord::get_db_block]
 
 # fill
@@ -31,8 +32,8 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -dont_require_terminals
 }
 
-write_db $flow_dir/6_final.odb
-write_def $flow_dir/6_final.def
+write_db $final.odb
+write_def $final.def
 
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
@@ -42,7 +43,7 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $flow_dir/6_final.v
+write_verilog -remove_cells $physical_only $final.v
 
 # GDS
 # The technology file is copied with its LEF paths taken from the DEF's folder, since
@@ -62,16 +63,16 @@ foreach option {produce-placement-blockages produce-regions} {
     utl::error FLW 41 "$option not found in $::env(KLAYOUT_TECH_FILE)"
   }
 }
-set lyt [open $flow_dir/6_final.lyt w]
+set lyt [open $final.lyt w]
 puts -nonewline $lyt $tech
 close $lyt
 
-file delete $flow_dir/6_final.gds
-exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$flow_dir/6_final.def \
-  -rd in_files=$::env(GDS_FILES) -rd seal_file= -rd out_file=$flow_dir/6_final.gds \
-  -rd tech_file=$flow_dir/6_final.lyt -rd layer_map= -r $::env(UTILS_DIR)/def2stream.py \
+file delete $final.gds
+exec klayout -zz -rd design_name=$::env(DESIGN_NAME) -rd in_def=$final.def \
+  -rd in_files=$::env(GDS_FILES) -rd seal_file= -rd out_file=$final.gds \
+  -rd tech_file=$final.lyt -rd layer_map= -r $::env(UTILS_DIR)/def2stream.py \
   >@ stdout 2>@ stderr
 
-set out [open $reports/final.txt w]
+set out [open $reports/$::env(FINAL_STAGE).txt w]
 puts $out "[llength [$block getInsts]] instances with fill"
 close $out

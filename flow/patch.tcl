@@ -1,24 +1,26 @@
-# Functional ECO on release 1.0's routed block: the gate-level patch is applied to the
+# Functional ECO on a routed, extracted block: the gate-level patch is applied to the
 # database, new cells are legalized around locked neighbours, and only the nets whose
 # pins changed are routed again.
 source [file dirname [info script]]/corners.tcl
 
-read_db $flow_dir/5_eco.odb
+set start $::env(PATCH_START)
+set ::stage $::env(PATCH_STAGE)
+read_db $flow_dir/$start.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 foreach corner {slow fast} {
-  read_spef -corner $corner $flow_dir/5_eco.spef
+  read_spef -corner $corner $flow_dir/$start.spef
 }
 set_false_path -hold -from [get_ports scan_en]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set summary $reports/patch.txt
+set summary $reports/$::stage.txt
 file delete $summary
-timing_summary "release 1.0, extracted" $summary
+timing_summary "$start, extracted" $summary
 
 # nets with their pins, to find the nets that the patch touched
 proc net_pins { } {
@@ -52,11 +54,19 @@ proc find_inst { name } {
   return $inst
 }
 
+# names of new registers and their nets are escaped as synthesis names are
+proc layout_name { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc patch_source { source } {
   set kind [lindex $source 0]
   set value [lrange $source 1 end]
   if { $kind == "net" } {
     set net [[ord::get_db_block] findNet [lindex $value 0]]
+    if { $net == "NULL" } {
+      set net [[ord::get_db_block] findNet [layout_name [lindex $value 0]]]
+    }
     if { $net == "NULL" } {
       utl::error FLW 70 "patch net $value is used before it is made"
     }
@@ -111,8 +121,41 @@ proc patch_unread { name } {
   lappend ::unread $name
 }
 
+# A new flip-flop becomes the scan flip-flop of its drive and edge, as in the scan stage.
+# Its inputs are connected once the whole patch has made its nets, its clock once it is
+# placed, and its scan pins once it is legal.
+set ::new_registers {}
+proc patch_register { name master_name output net_name args } {
+  if { ![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_.*)$} $master_name -> edge drive suffix] } {
+    utl::error FLW 76 "$name: no scan flip-flop for $master_name"
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster SDF${edge}x${drive}_$suffix]
+  if { $master == "NULL" } {
+    utl::error FLW 77 "no SDF${edge}x${drive}_$suffix for $name"
+  }
+  set inst [odb::dbInst_create $block $master [layout_name $name]]
+  set net [odb::dbNet_create $block [layout_name $net_name]]
+  [$inst findITerm $output] connect $net
+  lappend ::new_cells $inst
+  lappend ::new_registers [list $inst $args]
+}
+
 global_route -start_incremental
 source $::env(PATCH_FILE)
+
+set clock_links {}
+foreach entry $::new_registers {
+  lassign $entry inst pins
+  foreach pin $pins {
+    lassign $pin terminal source
+    if { [lindex $source 0] == "nearest" } {
+      lappend clock_links [list $inst $terminal [lrange $source 1 end]]
+    } else {
+      [$inst findITerm $terminal] connect [patch_source $source]
+    }
+  }
+}
 
 # dead logic
 # A net that lost its last load takes its driver with it, back to the registers, so the
@@ -214,6 +257,32 @@ foreach pass {1 2} {
   }
 }
 
+# The clock of a new register is the tree net of the nearest flip-flop of the same clock,
+# so that it hangs on the tree as its neighbours do.
+foreach link $clock_links {
+  lassign $link inst terminal references
+  lassign [$inst getLocation] x y
+  set nearest NULL
+  set nearest_distance 0
+  foreach reference $references {
+    lassign $reference name pin
+    set other [find_inst $name]
+    if { $other == "NULL" || [[$other findITerm $pin] getNet] == "NULL" } {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+    if { $nearest == "NULL" || $distance < $nearest_distance } {
+      set nearest [[$other findITerm $pin] getNet]
+      set nearest_distance $distance
+    }
+  }
+  if { $nearest == "NULL" } {
+    utl::error FLW 78 "no flip-flop of the clock of [$inst getName] is in the layout"
+  }
+  [$inst findITerm $terminal] connect $nearest
+}
+
 # the cells named move into legal sites, and every other cell is locked where it is
 proc legalize { movable } {
   set locked {}
@@ -235,6 +304,119 @@ foreach inst $::new_cells {
   lappend new_names [$inst getName]
 }
 legalize $new_names
+
+# scan
+# Each new register goes into a chain after the nearest flip-flop of its clock whose scan
+# output feeds the next flip-flop of its chain directly, and takes that flop's scan enable.
+proc chain_successor { flop } {
+  set net [[$flop findITerm QN] getNet]
+  if { $net == "NULL" } {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getMTerm] getName] == "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set stitched {}
+foreach link $clock_links {
+  lassign $link inst terminal references
+  lassign [$inst getLocation] x y
+  set candidates {}
+  foreach reference $references {
+    set other [find_inst [lindex $reference 0]]
+    if { $other == "NULL" || ![string match SDF* [[$other getMaster] getName]] } {
+      continue
+    }
+    lassign [$other getLocation] other_x other_y
+    lappend candidates [list [expr { abs($other_x - $x) + abs($other_y - $y) }] $other]
+  }
+  set done 0
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set previous [lindex $candidate 1]
+    set next_si [chain_successor $previous]
+    if { $next_si == "NULL" } {
+      continue
+    }
+    [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
+    [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
+    $next_si disconnect
+    $next_si connect [[$inst findITerm QN] getNet]
+    lappend stitched "[$inst getName] after [$previous getName], before [[$next_si getInst] getName]"
+    set done 1
+    break
+  }
+  if { !$done } {
+    utl::error FLW 79 "no chain near [$inst getName] to stitch it into"
+  }
+}
+
+# chains traced from the scan inputs, with the clock domains of the start's report
+proc chain_trace { index } {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while { 1 } {
+    set found {}
+    set stack [list $net]
+    set seen {}
+    while { [llength $stack] } {
+      set current [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      if { [lsearch -exact $seen $current] >= 0 } {
+        continue
+      }
+      lappend seen $current
+      foreach bterm [$current getBTerms] {
+        if { [regexp {^scan_out\[[0-9]+\]$} [$bterm getName]] } {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set cell [$iterm getInst]
+        set master [[$cell getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if { $pin == "SI" && [string match SDF* $master] } {
+          lappend found [list flop $cell]
+        } elseif { $pin == "A" && [regexp {^(BUF|INV|HB)} $master] } {
+          lappend stack [[$cell findITerm Y] getNet]
+        }
+      }
+    }
+    if { [llength $found] != 1 } {
+      utl::error FLW 80 "chain $index forks or ends after [llength $flops] flops"
+    }
+    lassign [lindex $found 0] kind object
+    if { $kind == "port" } {
+      return $flops
+    }
+    if { [llength $flops] > 2000 } {
+      utl::error FLW 81 "chain $index loops"
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+}
+
+set start_chains [open $::env(PATCH_CHAINS)]
+set chains_report [open $reports/scan_chains_$::stage.txt w]
+foreach line [split [string trim [read $start_chains]] \n] {
+  lassign $line word index domain
+  set flops [chain_trace $index]
+  puts $chains_report "chain $index $domain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+}
+close $start_chains
+close $chains_report
+
+set out [open $summary a]
+puts $out "scan: [llength $stitched] new registers stitched"
+foreach line $stitched {
+  puts $out "  $line"
+}
+close $out
 
 set out [open $summary a]
 puts $out "patch: [llength $::new_cells] cells added, [llength $removed] removed\
@@ -277,27 +459,27 @@ proc route_changed { pins_before round } {
     puts $out "  route $name"
   }
   close $out
-  global_route -end_incremental -congestion_report_file $::reports/patch_congestion_$round.rpt
+  global_route -end_incremental -congestion_report_file $::reports/${::stage}_congestion_$round.rpt
 
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $::reports/patch_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  detailed_route -output_drc $::reports/${::stage}_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
   set violations [drt::detailed_route_num_drvs]
   set_thread_count $::env(NUM_CORES)
   set out [open $::summary a]
   puts $out "$round: router violations $violations"
   close $out
   if { $violations > 0 } {
-    write_db $::flow_dir/5_patch_failed.odb
-    utl::error FLW 75 "$round left $violations router violations, see $::reports/patch_drc_$round.rpt"
+    write_db $::flow_dir/${::stage}_failed.odb
+    utl::error FLW 75 "$round left $violations router violations, see $::reports/${::stage}_drc_$round.rpt"
   }
 
   # extract_parasitics drops the router's patches, so the database is written before it
-  write_db $::flow_dir/5_patch.odb
+  write_db $::flow_dir/$::stage.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::flow_dir/5_patch.spef
+  write_spef $::flow_dir/$::stage.spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $::flow_dir/5_patch.spef
+    read_spef -corner $corner $::flow_dir/$::stage.spef
   }
   timing_summary "$round, extracted" $::summary
   unset_case_analysis [get_ports scan_en]
@@ -374,12 +556,12 @@ foreach inst $::new_cells {
   }
 }
 report_checks -path_delay max -through [get_pins $new_pins] -group_path_count 5 -scenes slow \
-  -format full_clock_expanded > $reports/patch_setup.txt
+  -format full_clock_expanded > $reports/${::stage}_setup.txt
 report_checks -path_delay min -through [get_pins $new_pins] -group_path_count 5 -scenes fast \
-  -format full_clock_expanded > $reports/patch_hold.txt
+  -format full_clock_expanded > $reports/${::stage}_hold.txt
 report_checks -path_delay max -to [get_pins $::rewired_pins] -group_path_count 5 -scenes slow \
-  -format full_clock_expanded >> $reports/patch_setup.txt
+  -format full_clock_expanded >> $reports/${::stage}_setup.txt
 report_checks -path_delay min -to [get_pins $::rewired_pins] -group_path_count 5 -scenes fast \
-  -format full_clock_expanded >> $reports/patch_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/patch_drv.txt
+  -format full_clock_expanded >> $reports/${::stage}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${::stage}_drv.txt
 puts [exec cat $summary]

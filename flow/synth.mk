@@ -26,7 +26,7 @@ synth_settings = DESIGN_NAME PLATFORM PLATFORM_DIR VERILOG_FILES SDC_FILE ADDITI
 # A stage must fail on an SDC line that matches nothing, which OpenSTA reports only as a warning.
 check_log = ! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(flow_logs)/$(1).log
 
-.PHONY: platform synth check-layers test-layers always
+.PHONY: platform synth eco-copies check-layers test-layers always
 
 always:
 
@@ -38,41 +38,55 @@ $(platform_dir)/config.mk: $(stamp_dir)/platform
 
 platform: $(platform_dir)/config.mk
 
-# The layout is release 1.0's, and the RTL has changed since by an ECO, so the base
-# stages start from 1.0's synthesis netlist, kept in eco/. The current RTL is synthesized
-# too, as the reference of the ECO and of the equivalence check.
-base_netlist = eco/altona_dsr_1.0_synth.v.gz
-fix_results = $(flow_dir)/results/asap7/altona_dsr/fix
-fix_reports = $(flow_dir)/reports/asap7/altona_dsr/fix
-
 $(stamp_dir)/synth: $(stamp_dir)/platform always
-	@$(stamp) $@ --files $(base_netlist) constraints/func.sdc $(stamp_dir)/platform \
+	@$(stamp) $@ --files $(rtl_files) constraints/func.sdc $(stamp_dir)/platform \
 	  --settings flow/config.mk --names $(synth_settings) --text 'dont_use $(dont_use)'
 
 $(flow_dir)/1_synth.odb: $(stamp_dir)/synth | $(platform_dir)/config.mk
 	$(orfs) clean_synth
-	mkdir -p $(flow_dir)/reports $(flow_results)
-	gunzip -c $(base_netlist) > $(flow_results)/1_2_yosys.v
-	cp constraints/func.sdc $(flow_results)/1_2_yosys.sdc
-	/usr/bin/time -f 'synth %e s' -o $(flow_dir)/reports/time_synth.txt $(orfs) do-1_synth
+	mkdir -p $(flow_dir)/reports
+	/usr/bin/time -f 'synth %e s' -o $(flow_dir)/reports/time_synth.txt $(orfs) synth
 	$(call check_log,1_synth)
 	cp $(flow_results)/1_2_yosys.v $(flow_dir)/1_synth.v
 	cp $(flow_results)/1_synth.sdc $(flow_dir)/1_synth.sdc
+	cp $(flow_reports)/synth_stat.txt $(flow_dir)/synth_stat.txt
 	cp $(flow_results)/1_synth.odb $@
 
-$(stamp_dir)/synth_fix: $(stamp_dir)/platform always
-	@$(stamp) $@ --files $(rtl_files) constraints/func.sdc $(stamp_dir)/platform \
-	  --settings flow/config.mk --names $(synth_settings) --text 'dont_use $(dont_use)'
+# ECO releases: the RTL, bench and model with the release patches applied in order, in
+# build/eco/RELEASE, and that copy's RTL synthesized as the base is, in its own variant.
+# The netlists are the references of the gate-level patches and of the equivalence check.
+eco_dir = build/eco
+eco_releases = 1.1
+patches_1.1 = eco/release_1.1.patch
+patches_1.2 = $(patches_1.1) eco/release_1.2.patch
+eco_sources = $(rtl_files) $(wildcard tb/*.sv model/*.py) tests/misses.txt design.json
 
-$(flow_dir)/1_synth_fix.v: $(stamp_dir)/synth_fix | $(platform_dir)/config.mk
-	$(orfs) FLOW_VARIANT=fix clean_synth
-	mkdir -p $(flow_dir)/reports
-	/usr/bin/time -f 'synth_fix %e s' -o $(flow_dir)/reports/time_synth_fix.txt $(orfs) FLOW_VARIANT=fix synth
-	! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(flow_dir)/logs/asap7/altona_dsr/fix/1_synth.log
-	cp $(fix_reports)/synth_stat.txt $(flow_dir)/synth_stat.txt
-	cp $(fix_results)/1_2_yosys.v $@
+define eco_release
+$$(stamp_dir)/copy_$(1): always
+	@$$(stamp) $$@ --files $$(eco_sources) scripts/eco_copy.py $$(patches_$(1))
 
-synth: $(flow_dir)/1_synth.odb $(flow_dir)/1_synth_fix.v
+$$(eco_dir)/$(1)/design.json: $$(stamp_dir)/copy_$(1)
+	$$(PYTHON_EXE) scripts/eco_copy.py --out $$(eco_dir)/$(1) $$(patches_$(1))
+
+$$(stamp_dir)/synth_$(1): $$(eco_dir)/$(1)/design.json always
+	@$$(stamp) $$@ --files $$(addprefix $$(eco_dir)/$(1)/,$$(rtl_files)) constraints/func.sdc $$(stamp_dir)/platform \
+	  --settings flow/config.mk --names $$(synth_settings) --text 'dont_use $$(dont_use)'
+
+$$(flow_dir)/1_synth_$(1).v: $$(stamp_dir)/synth_$(1) | $$(platform_dir)/config.mk
+	$$(orfs) FLOW_VARIANT=$(1) clean_synth
+	mkdir -p $$(flow_dir)/reports
+	/usr/bin/time -f 'synth_$(1) %e s' -o $$(flow_dir)/reports/time_synth_$(1).txt \
+	  $$(orfs) FLOW_VARIANT=$(1) VERILOG_FILES='$$(addprefix $$(CURDIR)/$$(eco_dir)/$(1)/,$$(rtl_files))' synth
+	! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $$(flow_dir)/logs/asap7/altona_dsr/$(1)/1_synth.log
+	cp $$(flow_dir)/reports/asap7/altona_dsr/$(1)/synth_stat.txt $$(flow_dir)/synth_stat_$(1).txt
+	cp $$(flow_dir)/results/asap7/altona_dsr/$(1)/1_2_yosys.v $$@
+endef
+
+$(foreach release,$(eco_releases),$(eval $(call eco_release,$(release))))
+
+eco-copies: $(foreach release,$(eco_releases),$(eco_dir)/$(release)/design.json)
+
+synth: $(flow_dir)/1_synth.odb $(foreach release,$(eco_releases),$(flow_dir)/1_synth_$(release).v)
 
 check-layers: platform
 	$(PYTHON_EXE) tech/check_layers.py $(GDS)

@@ -37,10 +37,10 @@ views_timing = $(foreach mode,$(views_modes),$(foreach corner,$(views_corners),$
 views: $(VIEWS_DIR)/altona_dsr.lef $(VIEWS_DIR)/altona_dsr.v $(views_libs) $(views_spefs) $(views_sdcs) \
 	$(views_timing) $(views_reports)/power_func_tt.txt $(VIEWS_DIR)/altona_dsr_scan_chains.txt
 
-# scan chains as the clock tree stage left them
+# scan chains as the last ECO stage left them
 $(VIEWS_DIR)/altona_dsr_scan_chains.txt: $(VIEWS_DB)
 	mkdir -p $(VIEWS_DIR)
-	cp $(flow_dir)/reports/scan_chains_cts.txt $@
+	cp $(flow_dir)/reports/scan_chains_$(release_stage).txt $@
 
 # one corner alone: its Liberty, parasitics and timing reports
 $(foreach corner,$(views_corners),$(eval views-$(corner): $(VIEWS_DIR)/altona_dsr_$(corner).lib \

@@ -63,8 +63,7 @@ def start(pos_h=round(4 * EDGE_ROW), pos_v=2000):
 # line. Both are bad frames: their pixels and votes are undefined, and of
 # their result only what a rejected frame keeps (angle and offsets), the frame
 # number and the flags are checked. They are blank, so that the flags do not
-# depend on how the design votes in a broken stream. An early pi_eof before
-# line 3 also leaves the frame short of 4 lines.
+# depend on how the design votes in a broken stream.
 
 FAULT_CUT = 4
 FAULT_EARLY_EOF = 5
@@ -90,8 +89,8 @@ class CaseScenario(dsr.Scenario):
                 raise ValueError("the cut lies outside the frame")
             taken = index
         else:
-            if index >= command.lines * BEATS or command.fault_beat == BEATS - 1 or command.fault_line < 1:
-                raise ValueError("the early pi_eof must be on a beat of line 1 or later that is not its last")
+            if index >= command.lines * BEATS or command.fault_beat == BEATS - 1 or command.fault_line < 3:
+                raise ValueError("the early pi_eof must be on a beat of line 3 or later that is not its last")
             taken = index + 1
         if command.check_px:
             raise ValueError("the output of a bad frame is undefined")
@@ -103,8 +102,6 @@ class CaseScenario(dsr.Scenario):
         # a pi_sof inside the frame or a pi_eof off the last beat is a marker
         # error; the lines before it stay within MAX_LINES
         errors = dsr.STATUS_MARKER
-        if command.fault == FAULT_EARLY_EOF and command.fault_line < 3:
-            errors |= dsr.STATUS_OVER_HEIGHT
         if (taken + BEATS - 1) // BEATS > self.core.shadow.max_lines:
             raise ValueError("a cut or early-ending frame must stay within MAX_LINES")
         if not self.first_after_reset and command.gap < 256:
@@ -338,22 +335,23 @@ SETTING_DEFAULTS = [(address, default) for address, (_, default) in dsr.SETTING_
 # its output is defined, and so is that of the next well-formed frame.
 #
 # Frame A (8 lines of noise, a manual angle so that pass 2 takes the row above
-# for the left half of every row) ends at edge E. Bad frames follow with gap 0,
-# each cut at a line and beat of its own by the pi_sof of the next, and the last
-# of them runs its 4 lines. A's row 6 starts its line-store reads near beat 26
-# of the first line after A, and row 7 near beat 26 of the second, one word on
-# every even beat. The first lines of the bad frames must not overwrite A's
-# rows 5 to 7 before those reads, nor meet them.
+# for the left half of every row) ends at edge E. Frame B starts at E + 1 and is
+# cut `cut` beats into its line 1 by the pi_sof of frame C. The line-store
+# pointer advances at every line start, so C's row 0 goes into the store of A's
+# row 6, which A's last output row reads, one word on every even beat, from 26
+# cycles (the start delay of the column pass) after the start of the line that
+# would have followed A. Each word of C's row 0 is then written cut - 25 cycles
+# after that read. A cut of 25 or less makes the RTL itself read the word in
+# the cycle of its write or after it (see early_tail).
 RESTART_CUT = 26
 
 
-def restart_tail(cuts, gap_beat=None, seed=None):
-    """the bad frames after a frame A, and the next well-formed frame, which is an A for the next call"""
-    last_fault = {} if gap_beat is None else dict(fault=dsr.FAULT_VALID_GAP, fault_line=0, fault_beat=gap_beat)
-    commands = [bad(blank(4), gap=0, fault=FAULT_CUT, fault_line=line, fault_beat=beat) for line, beat in cuts]
-    seed = 51 + cuts[-1][1] if seed is None else seed
-    return commands + [bad(blank(4), gap=0, **last_fault),
-                       Frame(frames.noise_frame(8, level=120, noise=40.0, seed=seed), gap=300)]
+def restart_tail(cut, gap_beat=None):
+    """frames B and C after the frame A that precedes them, and the next frame, which is an A for the next call"""
+    c_fault = {} if gap_beat is None else dict(fault=dsr.FAULT_VALID_GAP, fault_line=0, fault_beat=gap_beat)
+    return [bad(blank(4), gap=0, fault=FAULT_CUT, fault_line=1, fault_beat=cut),
+            bad(blank(4), gap=0, **c_fault),
+            Frame(frames.noise_frame(8, level=120, noise=40.0, seed=51 + cut), gap=300)]
 
 
 def restart_start():
@@ -361,93 +359,48 @@ def restart_start():
                       Frame(frames.noise_frame(8, level=120, noise=40.0, seed=50), gap=300)]
 
 
-TAIL_CUTS = (19, 20, 25, 26)
-
-
-def tail_cuts():
-    """mid-line pi_sof in the tail of a well-formed frame A
-
-    The first pi_sof comes RESTART_CUT beats into the second line after A.
-    The next comes one beat earlier, with one cycle of pi_valid low after the
-    new frame's first beat, so that the new frame's line-store words follow its
-    beats and not its cycles. Then the cuts of TAIL_CUTS in that line, around
-    the start of the reads of A's row 7.
-    """
-    commands = restart_start() + restart_tail([(1, RESTART_CUT)]) + restart_tail([(1, RESTART_CUT - 1)], gap_beat=1)
-    for cut in TAIL_CUTS:
-        commands += restart_tail([(1, cut)], seed=60 + cut)
-    return commands + [Read(REG_STATUS), Read(REG_FRAMES), *results()]
-
-
-# lines and beats of an early pi_eof, on both parities of the beat count of
-# the last line and at both ends of the line
-EARLY_EOFS = [(4, 100), (4, 101)] + [(line, beat) for line in (3, 5) for beat in (0, 1, 253, 254)]
-
-
-def eof_parity():
-    """a well-formed frame after each bad frame of EARLY_EOFS
-
-    The bad frames are bright. A blank frame after one must vote on nothing
-    (score 0 and the end bin), since any pixel left in the line buffers would
-    give it votes. A noise frame after another has all its pixels compared.
-    """
-    commands = start()
-    for index, (line, beat) in enumerate(EARLY_EOFS):
-        for probe in (blank(6), frames.noise_frame(6, level=120, noise=40.0, seed=300 + index)):
-            commands += [bad(frames.blank(6, level=250), gap=300, fault=FAULT_EARLY_EOF, fault_line=line,
-                             fault_beat=beat), Frame(probe, gap=300), *results()]
-    return commands + [Read(REG_STATUS), Read(REG_FRAMES)]
-
-
 def restart():
-    """bad frames that end inside a line, cut by a pi_sof or by an early pi_eof"""
-    return tail_cuts() + eof_parity()
+    """mid-line pi_sof in the tail of a well-formed frame
+
+    First with C's words written one cycle after A's last row reads them, on
+    the odd beat, when pass 2 reads nothing. Then with the cut one beat
+    earlier and one cycle with pi_valid low after C's first beat, so that C's
+    words still come one cycle after the reads: the line-store word address
+    must follow C's beats, not its cycles.
+    """
+    commands = restart_start() + restart_tail(RESTART_CUT) + restart_tail(RESTART_CUT - 1, gap_beat=1)
+    return commands + [Read(REG_STATUS), Read(REG_FRAMES), *results()]
 
 
 # reproducers: input sequences that the specification defines and on which
-# the RTL does not give the model's outputs. They are listed misses of the
-# bench and not bench runs, since the bench must pass.
+# the frozen RTL does not give the model's outputs. They are not bench runs
+# (the bench must pass); each stands for an open question to the design review.
 
-def first_line_cut():
-    """the cuts of TAIL_CUTS and 27 in the first line after A, around the start of the reads of A's row 6
+def early_eof():
+    """a well-formed frame after a bad frame whose pi_eof is on beat 100 of its line 4
 
-    The bad frame that the pi_sof ends has its frame-gap sequence start while
-    that of A still runs.
+    The gradient unit's beat count is then odd at the next pi_sof, so the low
+    half of word 0 of the row-0 line buffer keeps pixels of the bad frame, and
+    row 1 of the well-formed frame votes on them: score 2 and no end-bin flag
+    instead of the model's 0 and end bin. The same bad frame ending on beat 101
+    (second pair) gives the model's result.
     """
-    commands = restart_start()
-    for cut in TAIL_CUTS + (27,):
-        commands += restart_tail([(0, cut)], seed=90 + cut)
-    return commands + [Read(REG_STATUS), Read(REG_FRAMES), *results()]
+    commands = start()
+    for beat in (100, 101):
+        commands += [bad(frames.blank(6, level=250), gap=300, fault=FAULT_EARLY_EOF, fault_line=4, fault_beat=beat),
+                     Frame(blank(6), gap=300), *results()]
+    return commands
 
 
-def double_cut():
-    """two cuts in the first line after A, which move the store pointer twice between the starts of A's last two rows
+def early_tail():
+    """restart with the cut one beat earlier and no valid gap: the last output row of A is wrong
 
-    The second pi_sof comes up to the start of row 7. Two bad frames end while
-    the frame-gap sequence of A, or of the first of them, still runs.
+    C's row 0 is written into the line store of A's row 6 in the cycle in
+    which A's last output row reads the same word, a read and a write of one
+    address in one cycle. With the cut 6 beats earlier (second restart), C
+    overwrites the words before A reads them.
     """
-    commands = restart_start()
-    for index, (first, second) in enumerate(((27, 5), (40, 10), (100, 100), (40, 215), (40, 216))):
-        commands += restart_tail([(0, first), (0, second)], seed=120 + index)
-    return commands + [Read(REG_STATUS), Read(REG_FRAMES), *results()]
-
-
-# beats of the early pi_eof in the second line of B
-TAIL_EOFS = (0, 12, 24, 100)
-
-
-def tail_restart():
-    """a bad frame B with gap 0 after a well-formed frame A, with its pi_eof early in its second line
-
-    B's pi_eof comes 256 cycles plus its beat after A's pi_eof. Any pi_eof
-    behind a line start restarts the tail schedule of the column pass. At beat
-    0 it meets the tail event of A's last row and at beat 12 it comes before
-    that row starts, at beats 24 and 100 while the row runs.
-    """
-    commands = restart_start()
-    for index, beat in enumerate(TAIL_EOFS):
-        commands += [bad(blank(4), gap=0, fault=FAULT_EARLY_EOF, fault_line=1, fault_beat=beat),
-                     Frame(frames.noise_frame(8, level=120, noise=40.0, seed=140 + index), gap=300)]
+    commands = restart_start() + restart_tail(RESTART_CUT - 1) + restart_tail(RESTART_CUT - 6)
     return commands + [Read(REG_STATUS), Read(REG_FRAMES), *results()]
 
 
@@ -467,9 +420,8 @@ CASE_LIST = [
 ]
 
 REPRODUCERS = [
-    ("first_line_cut", first_line_cut),
-    ("double_cut", double_cut),
-    ("tail_restart", tail_restart),
+    ("early_eof", early_eof),
+    ("early_tail", early_tail),
 ]
 
 

@@ -126,9 +126,7 @@ module dsr_grad (
   logic even_clk;
 
   dsr_cg u_cg_word (.clk(clk), .en(read_back), .test_en(scan_en), .gclk(word_clk));
-  // the even beats count from the line start, whatever beat count a bad frame
-  // left behind, so that word 0 takes beat 0 of its own line
-  dsr_cg u_cg_even (.clk(clk), .en(px_valid & ~in_beat[0]), .test_en(scan_en), .gclk(even_clk));
+  dsr_cg u_cg_even (.clk(clk), .en(px_valid & ~beat_count[0]), .test_en(scan_en), .gclk(even_clk));
 
   always_ff @(posedge word_clk) begin
     word_mid <= lb0_rdata;

@@ -38,8 +38,6 @@ module dsr_rs_col #(
   assign unused_eol = in_eol;
 
   // input line tracking
-  logic        store_busy;
-  logic [1:0]  next_store;
   logic        in_frame;
   logic [10:0] in_row;
   logic [1:0]  write_store;
@@ -54,7 +52,7 @@ module dsr_rs_col #(
   assign beat_taken = in_valid && (in_frame || in_sof);
   assign next_row = (in_row == 11'h7ff) ? in_row : in_row + 11'd1;
   assign beat_row = in_sof ? 11'd0 : (in_sol ? next_row : in_row);
-  assign beat_store = (in_sol && !store_busy) ? next_store : write_store;
+  assign beat_store = in_sol ? write_store + 2'd1 : write_store;
   assign beat_index = in_sol ? 8'd0 : write_beat;
 
   always_ff @(posedge clk) begin
@@ -142,24 +140,6 @@ module dsr_rs_col #(
   logic        pending_last;
   logic [7:0]  start_count;
   logic        row_load;
-
-  // A line start moves the store pointer on unless a row that has not begun its
-  // reads needs the next store: the row that start_count counts down to (rows
-  // centre - 1 to centre + 1, clamped at the frame's edges), and, between the
-  // two tail events, the frame's last row (its last two rows). Only a frame
-  // that starts in the tail of the one before, a bad frame, meets this; its
-  // line then overwrites its own line before, and the old frame's last rows
-  // keep their stores until they have read them.
-  logic [1:0] next_offset;
-  logic       pending_reads;
-  logic       tail_reads;
-
-  assign next_store = write_store + 2'd1;
-  assign next_offset = next_store - pending_centre;
-  assign pending_reads = (start_count != 8'd0) && ((next_offset == 2'd0) ||
-      (next_offset == 2'd3 && !pending_first) || (next_offset == 2'd1 && !pending_last));
-  assign tail_reads = (tail_left == 2'd1) && (next_offset == 2'd0 || next_offset == 2'd1);
-  assign store_busy = pending_reads || tail_reads;
 
   assign row_load = (start_count == 8'd1);
 

@@ -52,12 +52,19 @@ def read_list(path):
     return misses
 
 
-def check_cases(names):
+def check_cases(names, cases):
     for name in names:
         for part in CASE_FILES:
-            path = ROOT / "tests/cases" / name / f"{part}.hex"
+            path = ROOT / cases / name / f"{part}.hex"
             if not path.is_file() or path.stat().st_size == 0:
                 raise CheckError(f"{path.relative_to(ROOT)} is missing or empty (written by model/gen_cases.py {name})")
+
+
+def read_design(path):
+    try:
+        return json.loads((ROOT / path).read_text())
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
 
 
 # build
@@ -94,9 +101,8 @@ def cell_models(sources, work):
     return models
 
 
-def build(work, jobs):
-    design = json.loads((ROOT / "design.json").read_text())
-    bench = design["bench"]
+def build(work, jobs, design, bench_design):
+    bench = bench_design["bench"]
     sources = design["files"] + [MACRO_MODEL] + bench["files"]
     for source in sources:
         if not (ROOT / source).is_file():
@@ -154,8 +160,8 @@ def judge(output, status):
     return False, trouble[:240]
 
 
-def run(program, name, period, folder, seconds):
-    command = [str(program), "+verilator+seed+1", f"+test={name}", f"+period_ns={period}"]
+def run(program, name, cases, period, folder, seconds):
+    command = [str(program), "+verilator+seed+1", f"+test={name}", f"+cases={cases}", f"+period_ns={period}"]
     (folder / f"{name}.cmd").write_text(f"cd {ROOT} && " + " ".join(command) + "\n")
     log = folder / f"{name}.log"
     with open(log, "w") as f:
@@ -174,6 +180,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--list", default="tests/misses.txt", help="listed misses, a name and a reason a line")
     parser.add_argument("--work", default="build/bench_misses", help="build and log folder")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL is run")
+    parser.add_argument("--bench-design", help="design description whose bench and cases are used, by default --design")
     parser.add_argument("--program", help="a testbench built before, in place of a new build")
     parser.add_argument("--period-ns", help="clock period given to the runs, by default the first clock's")
     parser.add_argument("--seconds", type=int, default=120, help="time allowed to each run")
@@ -190,13 +198,15 @@ def main():
         if not misses:
             print(f"bench misses: none listed in {args.list}")
             return 0
-        check_cases(misses)
+        design = read_design(args.design)
+        bench_design = read_design(args.bench_design or args.design)
+        cases = bench_design["bench"]["data"][0]
+        check_cases(misses, cases)
         if args.program:
             program = Path(args.program).resolve()
-            design = json.loads((ROOT / "design.json").read_text())
             period = f"{design['clocks'][0]['period_ns']:g}"
         else:
-            program, period = build(work, args.jobs)
+            program, period = build(work, args.jobs, design, bench_design)
         period = args.period_ns or period
         built = time.time() - started
 
@@ -204,7 +214,7 @@ def main():
         folder.mkdir(exist_ok=True)
         verdicts = {}
         for name, reason in misses.items():
-            passed, note = run(program, name, period, folder, args.seconds)
+            passed, note = run(program, name, cases, period, folder, args.seconds)
             verdicts[name] = passed
             if passed:
                 print(f"NOW PASSES  {name}: {note}; listed as: {reason}")

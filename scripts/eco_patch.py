@@ -342,6 +342,11 @@ def layout_reference(netlist, prefix, net):
     return pins
 
 
+def tcl_name(text):
+    """A name as one Tcl word, braced where it holds brackets or a dollar sign."""
+    return tcl_word(text) if re.search(r"[\[\]$\\ ]", text) else text
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -357,12 +362,21 @@ def make_patch(old, new, prefix, functions, compiled, seed):
     new_sinks = {sink_key(name): (name, net) for name, net in new.sinks.items()}
     only_new = sorted(set(new_sinks) - set(old_sinks))
     only_old = sorted(set(old_sinks) - set(new_sinks))
-    if only_new or only_old:
-        raise PatchError(f"{prefix}: registers differ, new {only_new[:5]}, old {only_old[:5]}; "
-                         "a new register needs a scan flip-flop, which this patch does not make")
+    if only_old:
+        raise PatchError(f"{prefix}: registers {only_old[:5]} are gone, which this patch does not handle")
+
+    # New flip-flops are made with their synthesis names, so that the equivalence check
+    # pairs them, and become scan flip-flops in the layout.
+    registers = set()
+    for key in only_new:
+        name = new_sinks[key][0]
+        cell, _, pin = name.partition("/")
+        if pin != "D" or cell not in new.cells or not re.match(r"^DFF", new.cells[cell][0]):
+            raise PatchError(f"{prefix}: new input {name} is not the data input of a flip-flop")
+        registers.add(cell)
 
     changed = []
-    for key in sorted(new_sinks):
+    for key in sorted(set(new_sinks) & set(old_sinks)):
         if key.startswith("output ") and old_sim.value(old_sinks[key][1]) != new_sim.value(new_sinks[key][1]):
             raise PatchError(f"{prefix}: output {key} changes, which this patch does not make")
         old_name, old_net = old_sinks[key]
@@ -385,12 +399,14 @@ def make_patch(old, new, prefix, functions, compiled, seed):
     cells, made = [], {}
 
     def build(net):
-        value = new_sim.value(net)
-        if value in by_value:
-            return ("old", by_value[value][1])
         if net in made:
             return ("new", made[net])
         driver = new.drivers.get(net)
+        if driver and driver[0] == "cell" and driver[1] in registers:
+            return build_register(net, driver)
+        value = new_sim.value(net)
+        if value in by_value:
+            return ("old", by_value[value][1])
         if driver is None or driver[0] != "cell" or net in new.leaves:
             raise PatchError(f"{prefix}: new leaf {net} has no equal in the old netlist")
         kind, connections = new.cells[driver[1]]
@@ -401,9 +417,22 @@ def make_patch(old, new, prefix, functions, compiled, seed):
         cells.append((name, kind, driver[1], pins, driver[2], made[net]))
         return ("new", made[net])
 
+    # a register's output is named before its inputs are built, since its data can read it
+    def build_register(net, driver):
+        kind, connections = new.cells[driver[1]]
+        name = clean(driver[1])
+        made[net] = f"{name}_{driver[2]}"
+        entry = [name, kind, driver[1], None, driver[2], made[net]]
+        cells.append(entry)
+        entry[3] = [(pin, build(connections[pin])) for pin in functions[kind][0] if connections.get(pin) is not None]
+        return ("new", made[net])
+
     rewires = []
     for old_name, old_net, new_net in changed:
         rewires.append((old_name, old_net, build(new_net)))
+    missing = registers - {entry[2] for entry in cells}
+    if missing:
+        raise PatchError(f"{prefix}: new registers {sorted(missing)[:5]} are read by no changed input")
 
     # old cells that only the rewired sinks read
     def reached(stack):
@@ -438,16 +467,24 @@ def write_patch(out, prefix, old, new, changed, patch, dead):
     for old_name, _, _ in changed:
         lines.append(f"#   {prefix}/{old_name}")
 
-    def source(reference):
+    # A clock is given by all the flip-flops that it drives in the old netlist, since the
+    # layout feeds them from many tree nets; the patch takes the net of the nearest one.
+    def source(reference, clock=False):
         kind, net = reference
         if kind == "new":
-            return f"{{net {prefix}/{net}}}"
+            return "{net " + tcl_name(f"{prefix}/{net}") + "}"
         pins = layout_reference(old, prefix, net)
+        if clock:
+            sinks = [(cell, pin) for cell, pin in pins if pin == "CLK"]
+            if not sinks:
+                raise PatchError(f"{prefix}: the clock {net} of a new register drives no flip-flop in the old netlist")
+            return "{nearest " + " ".join("{" + f"{cell} {pin}" + "}" for cell, pin in sinks) + "}"
         return "{pins " + " ".join("{" + f"{cell} {pin}" + "}" for cell, pin in pins[:6]) + "}"
 
     for name, kind, new_name, pins, output, net in cells:
-        lines.append(f"patch_cell {prefix}/{name} {kind} {output} {prefix}/{net} \\")
-        lines.append("  " + " ".join("{" + f"{pin} {source(reference)}" + "}" for pin, reference in pins))
+        command = "patch_register" if SEQUENTIAL.match(kind) else "patch_cell"
+        lines.append(f"{command} {tcl_name(prefix + '/' + name)} {kind} {output} {tcl_name(prefix + '/' + net)} \\")
+        lines.append("  " + " ".join("{" + f"{pin} {source(reference, pin == 'CLK')}" + "}" for pin, reference in pins))
     for old_name, _, reference in rewires:
         if "." in old_name.split("/")[0]:
             targets = old.box_inputs[old_name]
@@ -488,9 +525,11 @@ def main():
 
     out = [f"# generated by scripts/eco_patch.py from {Path(args.old).name} and {Path(args.new).name}; do not edit",
            "# patch_cell NAME MASTER OUTPUT NET {PIN SOURCE}...  a new cell driving a new net",
+           "# patch_register NAME MASTER OUTPUT NET {PIN SOURCE}...  a new flip-flop, a scan flip-flop in the layout",
            "# patch_connect INSTANCE PIN SOURCE  an input moved onto SOURCE",
            "# patch_unread INSTANCE  an old cell whose output nothing reads after the patch",
-           "# SOURCE is {net NAME} of the patch or {pins {INSTANCE PIN}...}, the net on the first pin that the layout has"]
+           "# SOURCE is {net NAME} of the patch, {pins {INSTANCE PIN}...}, the net on the first pin that the layout has,",
+           "# or {nearest {INSTANCE PIN}...}, the net on the pin of the nearest of them"]
     total = 0
     for entry in args.instance:
         prefix, module = entry.split("=", 1)
@@ -508,8 +547,13 @@ def main():
         raise PatchError("the two netlists have different modules")
 
     # other modules may come out of synthesis in another shape, but must keep their function
+    # attributes name the source files, which differ between the copies
+    def bare(text):
+        return re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
+
     compared = {entry.split("=", 1)[1] for entry in args.instance}
-    for module in sorted(name for name in old_texts if old_texts[name] != new_texts[name] and name not in compared):
+    for module in sorted(name for name in old_texts
+                         if bare(old_texts[name]) != bare(new_texts[name]) and name not in compared):
         old = Netlist(old_texts, module, functions)
         new = Netlist(new_texts, module, functions)
         changed, _, _ = make_patch(old, new, module, functions, compiled, args.seed)

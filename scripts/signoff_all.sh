@@ -23,22 +23,41 @@ step() {
 
 # an open item on the pending list gives SIGNOFF OPEN, which is not a sign-off
 signoff_pass() {
-  mkdir -p build/signoff
-  signoff run signoff/altona_dsr.toml -j "${SIGNOFF_CORES:-10}" 2>&1 | tee build/signoff/signoff_all.log
-  tail -n 1 build/signoff/signoff_all.log | grep -q "^SIGNOFF PASS"
+  local config=$1 out=$2 cores=$3
+  mkdir -p "$out"
+  signoff run "$config" -j "$cores" --out "$out" > "$out.log" 2>&1
+  cat "$out.log"
+  tail -n 1 "$out.log" | grep -q "^SIGNOFF PASS"
+}
+
+# The frozen design, release 1.0, is signed off beside the ECO stages, which need only
+# part of the cores until the views are written.
+frozen_result() {
+  wait "$frozen_job"
+  local status=$?
+  tail -n 40 build/signoff/frozen.log
+  return $status
 }
 
 # views and abstract timing: several sessions of VIEWS_THREADS threads side by side
 jobs=${VIEWS_JOBS:-3}
 
-step gds make --no-print-directory gds
+step base-gds make --no-print-directory base-gds
+signoff_pass signoff/altona_dsr.toml build/signoff/frozen "${FROZEN_CORES:-4}" > /dev/null &
+frozen_job=$!
 step base make --no-print-directory check-base
+step release11 make --no-print-directory check-release11
+step gds make --no-print-directory gds
 step base-check-fails make --no-print-directory test-base
+step release11-check-fails make --no-print-directory test-release11
 step views make --no-print-directory -j "$jobs" views
-step signoff signoff_pass
+step signoff signoff_pass signoff/altona_dsr_eco.toml build/signoff/altona_dsr "${SIGNOFF_CORES:-10}"
+step frozen-signoff frozen_result
 step targets make --no-print-directory check-targets
 step layers make --no-print-directory check-layers GDS=build/flow/6_final.gds
-step scan-flush make --no-print-directory scan-flush CHECK_DB=build/flow/6_final.odb SCAN_REPORT=build/flow/reports/scan_chains_cts.txt
+release_stage=$(make --no-print-directory -s print-release-stage)
+step scan-flush make --no-print-directory scan-flush CHECK_DB=build/flow/6_final.odb \
+  SCAN_REPORT=build/flow/reports/scan_chains_$release_stage.txt
 step reset-xcheck make --no-print-directory reset-xcheck CHECK_DB=build/flow/6_final.odb
 step vt-mix make --no-print-directory vt-mix CHECK_DB=build/flow/6_final.odb
 step check-abstract make --no-print-directory -j "$jobs" check-abstract
@@ -49,7 +68,8 @@ step pictures make --no-print-directory pictures
 # Listed misses of the bench, if any, are run and shown, and counted as a failed step only
 # when one of them passes or cannot run.
 echo "=== bench-misses"
-python3 scripts/bench_misses.py --work build/bench_misses
+make --no-print-directory eco-copies
+scripts/bench_misses.sh "$(make --no-print-directory -s print-latest-copy)"
 case $? in
   0) passed=$((passed + 1)); echo "=== bench-misses: pass, none listed" ;;
   1) echo "=== bench-misses: the listed misses still fail, as listed" ;;

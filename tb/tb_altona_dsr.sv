@@ -135,6 +135,7 @@ module tb_altona_dsr;
 
   // vectors
   string test_name;
+  string case_root;
   string case_dir;
 
   logic [63:0] ctrl_mem [CTRL_WORDS];
@@ -302,7 +303,10 @@ module tb_altona_dsr;
 
     if (!$value$plusargs("test=%s", test_name))
       setup_error("no +test=NAME given");
-    case_dir = {"tests/cases/", test_name, "/"};
+    // an ECO's copy of the project keeps its cases under its own folder
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    case_dir = {case_root, "/", test_name, "/"};
     foreach (names[i]) begin
       fd = $fopen({case_dir, names[i], ".hex"}, "r");
       if (fd == 0)

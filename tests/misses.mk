@@ -5,13 +5,16 @@ bench_misses = $(PYTHON_EXE) scripts/bench_misses.py
 
 expect_status = $(2); status=$$?; test $$status -eq $(1) || { echo "expected exit status $(1), got $$status"; exit 1; }
 
-.PHONY: bench-misses test-bench-misses
+.PHONY: bench-misses print-latest-copy test-bench-misses
 
-# exits 1 while a listed miss still fails, so that it is never taken for a
-# passing check, 3 when one now passes, 2 when it cannot run and 0 when none
-# is listed
-bench-misses:
-	$(bench_misses) --work $(MISSES_DIR)
+# exits 1 while the listed misses still fail; scripts/bench_misses.sh tells the cases apart
+latest_copy = build/eco/$(lastword $(eco_releases))
+
+bench-misses: $(latest_copy)/design.json
+	scripts/bench_misses.sh $(latest_copy) $(MISSES_DIR)
+
+print-latest-copy:
+	@echo $(latest_copy)
 
 # The judge must report restart, which passes on the RTL, as one that now
 # passes, a run that prints BENCH FAIL before BENCH PASS as a miss, a list
