@@ -210,26 +210,45 @@ Later findings
        ``pi_eof`` early in its second line restarts the resampler's tail
        schedule, about 256 to 510 cycles after the well-formed frame's
        ``pi_eof``. The last output row of the well-formed frame then starts
-       late, or is cut off, and is formed from the bad frame's lines. Found by
-       reading the RTL while fixing D4.
+       late, or is cut off, and is formed from the bad frame's lines.
      - medium
-     - Open. Not fixed in release 1.1, whose ECO is limited to D3 and D4.
-     - ``tail_restart`` (a listed miss of ``make bench-misses``)
+     - Fixed in release 1.2. A ``pi_eof`` that comes before the last output
+       row of the frame before has read its stores starts no tail, so the bad
+       frame gets no tail rows (specification, section Line stores).
+     - ``test=tail_restart`` (ends and cuts on beats of the bad frame's first
+       two lines)
    * - D6
      - A ``pi_sof`` 19 to 27 beats into the first line after a well-formed frame
        ends a bad frame while the frame-gap sequence of the frame before still
        runs. The bad frame's own sequence waits for it, so its ``res_valid``
-       comes about 360 cycles after the ``pi_sof``, where the bench allows 256.
-       Pixels and the results of well-formed frames are correct.
+       comes about 360 cycles after the ``pi_sof``, where the interface allowed
+       256. Pixels and the results of well-formed frames are correct.
      - low
-     - Open.
-     - ``first_line_cut`` (a listed miss of ``make bench-misses``)
+     - Specified in release 1.2. One sequence runs at a time, since the scan
+       clears the banks, so a frame that ends while one runs waits for it. The
+       specification gives the exact cycle of every result and a bound of 384
+       cycles for a frame that waits (section Peak picker). A well-formed frame
+       never waits.
+     - ``test=first_line_cut`` (ends 7, 6, 3 and 0 cycles before the running
+       sequence's result, waits of 378 to 384 cycles)
    * - D7
      - Two bad frames that both end while one frame-gap sequence runs get one
        result between them, so the frame number and ``FRAMES`` of every later
        frame, well-formed ones included, fall one behind for each such pair.
-       The specification does not say how gap sequences that overlap are
-       handled, so the fix may go in either.
      - medium
-     - Open.
-     - ``double_cut`` (a listed miss of ``make bench-misses``)
+     - Fixed in release 1.2. The specification defines sequences that overlap:
+       at most one waits, later frames join it and share its result, which
+       carries the number of the last of them, and ``FRAMES`` counts them all.
+       The peak picker counts the frames that join.
+     - ``test=double_cut`` (one to six frames that join, the last end that joins
+       and the first that does not)
+   * - D8
+     - A beat with both ``pi_sof`` and ``pi_eof`` inside a frame ends two
+       frames, the one that it cuts and the one-beat frame that it starts, but
+       the input unit signals one frame end. The two frames get one result and
+       ``FRAMES`` counts one, so later frame numbers fall one behind. Found by
+       reading the RTL while fixing D7.
+     - low
+     - Open. The fix needs two frame ends in one cycle from the input unit and
+       wider counts in the peak picker, beyond the 1.2 ECO.
+     - ``double_end`` (a listed miss of ``make bench-misses``)

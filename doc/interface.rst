@@ -166,8 +166,12 @@ but ``po_valid`` never stays high for more than 1,024 lines of a frame.
 Results
 -------
 
-``res_valid`` is high for one cycle at the end of each frame-gap sequence, at
-most 256 cycles after the last beat of the frame is taken. The ``res_*`` fields
+``res_valid`` is high for one cycle at the end of each frame-gap sequence. For
+a frame that ends while no sequence runs it comes 195 cycles after the frame's
+last beat, or after the ``pi_sof`` beat that cuts it, is taken. A frame that
+ends while a sequence runs waits for it and gets ``res_valid`` at most 384
+cycles after its end, and frames that end while one sequence runs and another
+waits share one result (specification, section Peak picker). The ``res_*`` fields
 change only in that cycle and hold until the next ``res_valid``. After a core
 reset all ``res_*`` outputs are 0 until the first ``res_valid``.
 

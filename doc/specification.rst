@@ -319,6 +319,35 @@ that arrives inside a frame. It runs these steps:
    * - total (margin 60 cycles to the 256-cycle gap)
      - 196
 
+A frame ends in the cycle of its ``pi_eof`` beat, or of the ``pi_sof`` beat that
+cuts it. Only one sequence runs at a time, because the scan clears the banks that
+the next frame votes into, and sequences end in the order of their frames. For a
+frame that ends in cycle ``e``, the running sequence is the first whose
+``res_valid`` comes in cycle ``e + 7`` or later:
+
+* with no running sequence, the frame's own sequence starts, and raises
+  ``res_valid`` in cycle ``e + 195``,
+* with a running sequence and none behind it, the frame waits, and its sequence
+  raises ``res_valid`` 189 cycles after that of the running one,
+* with a running sequence and a waiting one behind it, the frame joins the
+  waiting one.
+
+A waiting sequence therefore counts as running for frames that end in the last 6
+cycles before the ``res_valid`` of the one ahead of it. A frame gets its result
+at most 384 cycles after its end. These figures are those of six bins, and each
+further bin adds one cycle to every sequence. A well-formed frame never waits,
+since it ends at least 1,280 cycles after the frame before it.
+
+All the frames of a sequence share its result, which carries the frame number of
+the last of them and the flags of all of them. ``FRAMES`` counts every frame of a
+shared result, in the cycle of its ``res_valid``, so frame numbers count every
+frame that ended, and the number of a later frame does not depend on how the
+bad frames before it overlapped. Every frame that joins is a bad frame.
+
+A beat that carries both ``pi_sof`` and ``pi_eof`` inside a frame ends two
+frames in its cycle: the frame that it cuts, and then the one-beat frame that it
+starts, which waits behind the first.
+
 The best bin ``k*`` is the smallest ``k`` with the largest score ``S* =
 score_k*``. The frame is accepted when all of these hold:
 
@@ -485,7 +514,9 @@ start 1 and 257 cycles after its ``pi_eof`` beat and read their stores until
 about 284 cycles after it. A bad frame can start lines in that time. A line
 start then moves the pointer on only if no scheduled row that has not begun
 its reads needs the next store. Otherwise the pointer stays, and the new line
-overwrites the bad frame's own line before it. The frame before keeps its
+overwrites the bad frame's own line before it. A bad frame whose ``pi_eof`` comes
+before the last output row of the frame before has finished its reads gets no
+tail rows of its own. The frame before keeps its
 defined output, and a well-formed frame never meets this case, since its first
 line comes at least 257 cycles after the last ``pi_eof``.
 

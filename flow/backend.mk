@@ -38,7 +38,7 @@ export ECO_ROUNDS = 2
 export FINAL_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # the database that the views and the sign-off of the ECO configuration read
-release_stage = 5_patch11
+release_stage = 5_patch12
 
 .PHONY: cts route eco patch final gds base-gds print-release-stage
 
@@ -74,6 +74,12 @@ chains_1.1 = $(flow_dir)/reports/scan_chains_cts.txt
 synth_before_1.1 = $(flow_dir)/1_synth.v
 instances_1.1 = u_grad=dsr_grad\$$altona_dsr.u_grad u_pass2=dsr_rs_col\$$altona_dsr.u_pass2
 
+patch_1.2 = eco/fix_d5_d7.tcl
+start_1.2 = 5_patch11
+chains_1.2 = $(flow_dir)/reports/scan_chains_5_patch11.txt
+synth_before_1.2 = $(flow_dir)/1_synth_1.1.v
+stem_1.2 = eco12
+instances_1.2 = u_peak=dsr_peak\$$altona_dsr.u_peak u_pass2=dsr_rs_col\$$altona_dsr.u_pass2
 
 print-release-stage:
 	@echo $(release_stage)
@@ -81,7 +87,7 @@ print-release-stage:
 define eco_stage
 $$(flow_dir)/eco_patch_$(1).tcl: $$(synth_before_$(1)) $$(flow_dir)/1_synth_$(1).v scripts/eco_patch.py | $$(platform_dir)/config.mk
 	$$(PYTHON_EXE) scripts/eco_patch.py $$(synth_before_$(1)) $$(flow_dir)/1_synth_$(1).v --liberty $$(platform_dir)/lib/NLDM \
-	  $$(addprefix --instance ,$$(instances_$(1))) -o $$@
+	  $$(addprefix --instance ,$$(instances_$(1))) --stem $$(or $$(stem_$(1)),eco) -o $$@
 	diff -u $$(patch_$(1)) $$@ || { echo "$$(patch_$(1)) is not the patch that the two syntheses give"; rm -f $$@; exit 1; }
 
 $$(stamp_dir)/patch_$(1): $$(flow_dir)/$$(start_$(1)).odb $$(flow_dir)/eco_patch_$(1).tcl $$(stamp_dir)/platform always

@@ -94,6 +94,9 @@ proc patch_cell { name master_name output net_name args } {
   }
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block $net_name]
+  if { $inst == "NULL" || $net == "NULL" } {
+    utl::error FLW 82 "$name or $net_name is already in the layout"
+  }
   [$inst findITerm $output] connect $net
   foreach pin $args {
     lassign $pin terminal source
@@ -136,6 +139,9 @@ proc patch_register { name master_name output net_name args } {
   }
   set inst [odb::dbInst_create $block $master [layout_name $name]]
   set net [odb::dbNet_create $block [layout_name $net_name]]
+  if { $inst == "NULL" || $net == "NULL" } {
+    utl::error FLW 83 "$name or $net_name is already in the layout"
+  }
   [$inst findITerm $output] connect $net
   lappend ::new_cells $inst
   lappend ::new_registers [list $inst $args]
@@ -244,16 +250,28 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] 1
   }
 }
-foreach pass {1 2} {
+# A cell none of whose neighbours is placed yet, such as a new register amid new logic,
+# waits for a later pass. Every cell gets at least two passes.
+set pass 0
+while { 1 } {
+  incr pass
+  set waiting {}
   foreach inst $::new_cells {
     set centre [neighbours_centre $inst $placed]
     if { $centre == {} } {
-      utl::error FLW 74 "[$inst getName] connects to no placed cell"
+      lappend waiting [$inst getName]
+      continue
     }
     lassign $centre x y
     $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] [expr { $y - [[$inst getMaster] getHeight] / 2 }]
     $inst setPlacementStatus PLACED
     dict set placed [$inst getName] 1
+  }
+  if { $pass >= 2 && ![llength $waiting] } {
+    break
+  }
+  if { $pass == 20 } {
+    utl::error FLW 74 "[lindex $waiting 0] and [expr { [llength $waiting] - 1 }] more connect to no placed cell"
   }
 }
 

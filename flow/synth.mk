@@ -56,7 +56,7 @@ $(flow_dir)/1_synth.odb: $(stamp_dir)/synth | $(platform_dir)/config.mk
 # build/eco/RELEASE, and that copy's RTL synthesized as the base is, in its own variant.
 # The netlists are the references of the gate-level patches and of the equivalence check.
 eco_dir = build/eco
-eco_releases = 1.1
+eco_releases = 1.1 1.2
 patches_1.1 = eco/release_1.1.patch
 patches_1.2 = $(patches_1.1) eco/release_1.2.patch
 eco_sources = $(rtl_files) $(wildcard tb/*.sv model/*.py) tests/misses.txt design.json

@@ -50,6 +50,7 @@ job_result() {
 }
 
 step model-tests python3 -m pytest -q model
+step eco-model-tests python3 -m pytest -q "$(make --no-print-directory -s print-latest-copy)/model"
 step layer-check make --no-print-directory test-layers
 step synthesis make --no-print-directory -j 3 synth
 step placement make --no-print-directory place

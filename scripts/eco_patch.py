@@ -351,7 +351,7 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def make_patch(old, new, prefix, functions, compiled, seed):
+def make_patch(old, new, prefix, functions, compiled, seed, stem="eco"):
     old_sim = Simulation(old, compiled, seed, leaf_namer(old))
     new_sim = Simulation(new, compiled, seed, leaf_namer(new))
 
@@ -412,7 +412,7 @@ def make_patch(old, new, prefix, functions, compiled, seed):
         kind, connections = new.cells[driver[1]]
         inputs = functions[kind][0]
         pins = [(pin, build(connections[pin])) for pin in inputs if connections.get(pin) is not None]
-        name = f"eco_{len(cells)}"
+        name = f"{stem}_{len(cells)}"
         made[net] = f"{name}_{driver[2]}"
         cells.append((name, kind, driver[1], pins, driver[2], made[net]))
         return ("new", made[net])
@@ -506,6 +506,7 @@ def main():
     parser.add_argument("--instance", action="append", required=True,
                         help="INSTANCE=MODULE of an instance to compare, as the layout and the netlist name them")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--stem", default="eco", help="name stem of new cells, one for each patch of a layout")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -537,7 +538,7 @@ def main():
             raise PatchError(f"module {module} is missing from a netlist")
         old = Netlist(old_texts, module, functions)
         new = Netlist(new_texts, module, functions)
-        changed, patch, dead = make_patch(old, new, prefix, functions, compiled, args.seed)
+        changed, patch, dead = make_patch(old, new, prefix, functions, compiled, args.seed, args.stem)
         if changed:
             write_patch(out, prefix, old, new, changed, patch, dead)
             total += len(changed)

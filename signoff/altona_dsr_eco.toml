@@ -1,6 +1,6 @@
 include = ["signoff/altona_dsr.limits.toml", "signoff/altona_dsr.power.toml", "signoff/altona_dsr.block.toml"]
 name = "altona_dsr"
-design = "build/eco/1.1/design.json"
+design = "build/eco/1.2/design.json"
 patience = 3
 
 [vars]
@@ -9,32 +9,141 @@ flow = "build/flow"
 # The copy of the RTL, bench and model with the release patches applied, which make writes
 # under build/eco, and the layout that the gate-level patch gives.
 [files]
-synth = "$flow/1_synth_1.1.v"
+synth = "$flow/1_synth_1.2.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
-# release 1.1 is a functional ECO on the routed, extracted layout of release 1.0
+# Release 1.2 is a functional ECO on the routed, extracted layout of release 1.1, which the
+# stage 5_patch11 rebuilds from release 1.0's layout.
 [frozen]
-start = "$flow/5_eco.odb"
+start = "$flow/5_patch11.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the old logic of the even-word enable and of the line-store pointer, which the patch replaces
+# The sixteen new flip-flops of the peak picker, which are new sinks of its clock, and the old
+# gates of the peak picker and of the column pass that the patch replaces and that nothing
+# reads after it.
 except = [
-  "u_grad._15131_",
-  "u_pass2._09844_",
-  "u_pass2._09845_",
-  "u_pass2._09977_",
-  "u_pass2._09978_",
-  "u_pass2._09982_",
-  "u_pass2._10667_",
-  "u_pass2._10668_",
-  "u_pass2._10669_",
-  "u_pass2._10702_",
-  "u_pass2._10703_",
-  "u_pass2._10704_",
-  "u_pass2._10705_",
-  "u_pass2._10706_",
+  "u_peak.frame_joined*",
+  "u_peak.end_pending_joined*",
+  "u_peak._7794_",
+  "u_peak._7795_",
+  "u_peak._7796_",
+  "u_peak._7797_",
+  "u_peak._7798_",
+  "u_peak._7799_",
+  "u_peak._7800_",
+  "u_peak._7801_",
+  "u_peak._7802_",
+  "u_peak._7803_",
+  "u_peak._7804_",
+  "u_peak._7805_",
+  "u_peak._7806_",
+  "u_peak._7807_",
+  "u_peak._7808_",
+  "u_peak._7809_",
+  "u_peak._7810_",
+  "u_peak._7811_",
+  "u_peak._7812_",
+  "u_peak._7813_",
+  "u_peak._7814_",
+  "u_peak._7815_",
+  "u_peak._7816_",
+  "u_peak._7817_",
+  "u_peak._7819_",
+  "u_peak._7820_",
+  "u_peak._7821_",
+  "u_peak._7823_",
+  "u_peak._7824_",
+  "u_peak._7941_",
+  "u_peak._7943_",
+  "u_peak._7946_",
+  "u_peak._7947_",
+  "u_peak._7948_",
+  "u_peak._7949_",
+  "u_peak._7950_",
+  "u_peak._7952_",
+  "u_peak._7953_",
+  "u_peak._7954_",
+  "u_peak._7955_",
+  "u_peak._7956_",
+  "u_peak._7957_",
+  "u_peak._7958_",
+  "u_peak._7959_",
+  "u_peak._7960_",
+  "u_peak._7961_",
+  "u_peak._7962_",
+  "u_peak._7963_",
+  "u_peak._7964_",
+  "u_peak._7965_",
+  "u_peak._7966_",
+  "u_peak._7977_",
+  "u_peak._7978_",
+  "u_peak._7979_",
+  "u_peak._7980_",
+  "u_peak._7981_",
+  "u_peak._7983_",
+  "u_peak._7984_",
+  "u_peak._7985_",
+  "u_peak._7986_",
+  "u_peak._7987_",
+  "u_peak._7989_",
+  "u_peak._7990_",
+  "u_peak._7991_",
+  "u_peak._7992_",
+  "u_peak._7993_",
+  "u_peak._7994_",
+  "u_peak._7995_",
+  "u_peak._7996_",
+  "u_peak._7997_",
+  "u_peak._7998_",
+  "u_peak._7999_",
+  "u_peak._8000_",
+  "u_peak._8001_",
+  "u_peak._8002_",
+  "u_peak._8003_",
+  "u_peak._8004_",
+  "u_peak._8005_",
+  "u_peak._8006_",
+  "u_pass2._09525_",
+  "u_pass2._09526_",
+  "u_pass2._09527_",
+  "u_pass2._09533_",
+  "u_pass2._09536_",
+  "u_pass2._09538_",
+  "u_pass2._09540_",
+  "u_pass2._09543_",
+  "u_pass2._09545_",
+  "u_pass2._09548_",
+  "u_pass2._10349_",
+  "u_pass2._10351_",
+  "u_pass2._10354_",
+  "u_pass2._10355_",
+  "u_pass2._10356_",
+  "u_pass2._10357_",
 ]
-reason = "the fix of two input sequences is patched into the signed-off layout, whose pins, outline, tree and cells integration has read; the cells left out are the gates that the patch replaces and that nothing reads after it"
+reason = "the fix of three input sequences is patched into the signed-off layout, whose pins, outline, tree and cells integration has read; the new flip-flops add sinks to the clock tree, and the cells left out are the gates that the patch replaces and that nothing reads after it"
+
+# Targets of the patch, set from its plan before it was run: no start cell moved or resized,
+# 260 new gates and 16 new flip-flops with room for the repair of the touched paths, at most
+# the 95 old gates that nothing reads, and only the touched nets routed again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 95
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
 
 # hand-off views, committed in views/ and written by make views
 [[rebuilt]]
