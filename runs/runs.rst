@@ -172,3 +172,17 @@ Function runs (``signoff run --only``):
      - 12 runs pass; 28 of 30 and 17 of 20 mutants, lines 99.1%, branches
        96.75%; the seed-1 draw 25 of 30 and 17 of 20
      - mutants3.rst
+   * - ci12
+     - b0a3a0a
+     - ``.ci/run`` in a clean clone with an empty HOME, beside run rel12
+     - 11 passed, 0 failed, 29 min 9 s (lock, design and bench of the frozen
+       design and of the 1.2 copy, the copy's 28 model tests, synthesis,
+       placement, ``--early``)
+     - none
+   * - mut12, mut12s1
+     - b0a3a0a
+     - coverage, mutants of the ECO configuration (1.2 copy), default draw,
+       then ``--seed 1``
+     - 28 of 30 and 17 of 20 mutants (as 1.1), lines 99.38%, branches 97.80%;
+       the seed-1 draw 26 of 30 and 18 of 20
+     - mutants4.rst

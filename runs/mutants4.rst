@@ -1,0 +1,87 @@
+Mutants on the release 1.2 copy
+===============================
+
+Runs ``mut12`` (``signoff run signoff/altona_dsr_eco.toml --only
+coverage,mutants``, default draw) and ``mut12s1`` (``--only mutants --seed
+1``), both on commit b0a3a0a, whose configuration of the ECO points at the
+copy under ``build/eco/1.2`` (release 1.0's RTL with the 1.1 and 1.2 patches,
+and that copy's bench and cases)::
+
+   mut12    PASS  coverage     3 of 3 items passed, 56 s
+            PASS  mutants      2 of 2 items passed, 300 s
+   mut12s1  PASS  mutants      2 of 2 items passed, 454 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - mut5 (release 1.1 RTL)
+     - mut12 (release 1.2 copy)
+   * - mutants, all, default draw
+     - 28 of 30 (11, 29 left)
+     - 28 of 30 (11, 29 left)
+   * - mutants, control, default draw
+     - 17 of 20 (90, 101, 103 left)
+     - 17 of 20 (90, 101, 103 left)
+   * - mutants, all, seed 1
+     - 25 of 30
+     - 26 of 30 (3, 10, 16, 18 left)
+   * - mutants, control, seed 1
+     - 17 of 20
+     - 18 of 20 (96, 99 left)
+   * - line coverage
+     - 99.105%
+     - 99.378%
+   * - branch coverage
+     - 96.75%
+     - 97.805%
+
+The default draw keeps its catch rates, and its survivors are the five of
+release 1.1, each argued equivalent in the records Mutants after the restart
+run and Mutants after the D3 and D4 fix. No mutant of either draw falls in
+the logic that the 1.2 patch adds (``tail_busy`` of the column pass, and the
+joined-sequence registers ``frame_joined`` and ``end_pending_joined`` of the
+peak picker), so none of the survivors is in new logic.
+
+Mutant 103, drawn again
+-----------------------
+
+Mutant 103 holds ``beat_taken`` at 1 as the condition of the input-line
+registers of the column pass (``in_frame``, ``in_row``, ``write_store`` and
+``write_beat`` load on every cycle, not only on a taken beat). It survives the
+1.2 copy's bench, as it survived 1.1's. The 1.2 patch does not change these
+registers or the line-store writes: it adds ``tail_busy`` to the condition
+that starts a tail schedule, which reads ``in_row`` only on a taken beat with
+``pi_eof``.
+
+The sequence on which the mutant differs from the RTL is a cycle without
+``pi_valid`` inside a line: there the mutant advances ``write_beat``, so the
+line's later words go to later addresses of its own store. A well-formed line
+is 256 beats with ``pi_valid`` on each, and between lines and between frames
+the next taken beat carries ``pi_sol`` or ``pi_sof``, which reload the beat
+index to 0 and the row to its own value whatever the register held, so no
+well-formed frame's store words differ. Between frames the mutant also sets
+``in_frame`` again on the first cycle after ``pi_eof`` (it loads ``!in_eof``
+on every cycle), which would take a stray valid beat into a store; but the
+input unit passes on only the beats of a frame (``start`` or ``ongoing`` in
+``dsr_in``) and drops a stray beat after setting the marker-order bit, so the
+column pass sees no valid beat between one frame's ``pi_eof`` and the next
+``pi_sof``, and that beat reloads the row and the beat index. A frame with a gap inside a line is
+bad and its output undefined (specification, section Input stream); its
+words are in its own stores, which the next frame writes again before any of
+its rows reads them, as the D4 fix keeps the pointer off every store that a
+scheduled row has yet to read, and the D5 fix keeps a following bad frame
+from restarting the tail. No output that the specification defines differs,
+so the mutant is argued equivalent; no bench run can catch it.
+
+Survivors of the seed-1 draw
+----------------------------
+
+Only the default draw is a bar of the sign-off. Of the seed-1 survivors, 96
+(``tail_first`` stuck at 0) and 99 (``px_sol`` stuck at 0 in the gradient
+unit's ``line_start``) are the two that the record Mutants after the D3 and D4
+fix gives for that draw on release 1.1 (there numbered 96 and 100): they change
+only frames of fewer than four lines or lines that start off the 256-beat
+count, which are bad frames. 3, 10, 16 and 18 are in the data path and the
+lanes' clock gate and were not analysed in this run; they are listed here as
+survivors without an argument.
