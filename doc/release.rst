@@ -1,6 +1,77 @@
 Altona-DSR releases
 ===================
 
+Release 1.2, in preparation
+---------------------------
+
+Release 1.2 is to correct design review D5, D6 and D7 by a second functional
+ECO, on release 1.1's routed layout. It is not released: no build of its
+layout has yet passed the sign-off.
+
+The form of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changed ``rtl/`` in place and kept release 1.0's synthesis netlist
+in ``eco/``. From commit 61d9648 the frozen design's RTL and scripts stay as
+they are, so that make rebuilds its database, and the ECO is a script on that
+database:
+
+- ``rtl/`` holds release 1.0's RTL, whose checksums the lock holds.
+  ``signoff/altona_dsr.toml`` signs off the frozen design (release 1.0's RTL,
+  bench and layout, ``6_base``), with no ``[frozen]`` table.
+- ``eco/release_1.1.patch`` (D3, D4) and ``eco/release_1.2.patch`` (D5 to D7)
+  are unified diffs of the RTL, the bench, the model and the case generator.
+  ``make eco-copies`` applies them in order to copies under ``build/eco/``,
+  whose generators write their cases, and each copy is synthesized as the
+  base is (``1_synth_1.1.v``, ``1_synth_1.2.v``).
+- The base synthesizes ``rtl/`` as release 1.0 did. ``make check-base``
+  compares the start of the ECO with release 1.0's DEF and netlist sums.
+- The stage ``5_patch11`` rebuilds 1.1's layout from 1.0's database, the 1.1
+  copy and ``eco/fix_d3_d4.tcl``; ``make check-release11`` compares its DEF
+  and netlist with the sums of the patched database that a build of b5c8869
+  gives (``eco/release_1.1.sha256``), and ``make test-release11`` sees the
+  comparison miss on a wrong input (``5_eco``).
+- The stage ``5_patch12`` applies ``eco/fix_d5_d7.tcl``, generated from the
+  1.1 and 1.2 syntheses (260 new gates, 16 new flip-flops, 51 moved inputs, 95
+  gates that nothing reads afterwards), to ``5_patch11``. A new flip-flop is a
+  scan flip-flop stitched into the nearest chain, and the stage writes the
+  traced chains.
+- ``signoff/altona_dsr_eco.toml`` signs off the ECO: the locked limits, the
+  1.2 copy, its synthesis, ``[frozen]`` from ``5_patch11`` (ports, pins, pin
+  order, outline, clock tree and placement kept, except the new flip-flops
+  and the replaced gates) and its goals, written before the run: no cell
+  moved or resized, at most 400 added, 95 removed and 900 nets rerouted.
+
+What changes in function
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- D5: a ``pi_eof`` that comes before the last output row of the frame before
+  has read its stores starts no tail, so a bad frame that follows a
+  well-formed one with no gap cannot restart the tail schedule.
+- D6: one frame-gap sequence runs at a time; a bad frame that ends while one
+  runs waits for it. The specification gives the exact cycle of each result:
+  195 cycles after the end for a frame that does not wait, at most 384 for one
+  that waits (section Peak picker). A well-formed frame never waits.
+- D7: frames that end while a sequence waits join it and share its result,
+  which carries the number of the last of them; ``FRAMES`` and every later
+  frame number count every frame that began.
+
+The 1.2 copy passes ``lock``, ``design`` and ``bench`` (CI run ci12 on
+b0a3a0a), with the runs ``tail_restart``, ``first_line_cut`` (which reaches
+``tail_reads``) and ``double_cut``; on the frozen RTL these runs fail, as
+``make bench-misses`` shows. Its mutant draws keep 1.1's catch rates (run
+mut12, record Mutants on the release 1.2 copy).
+
+Open items of 1.2
+~~~~~~~~~~~~~~~~~
+
+- The layout: the stage ``5_patch12``, the sign-off of the ECO configuration
+  with ``equiv`` and ``[frozen]``, the DRC draws over the windows that the
+  patch touches, the views and the release run have not been run to the end.
+- D8 (a beat with both ``pi_sof`` and ``pi_eof``) is open and a listed miss.
+- Frames that join a sequence have no votes in the bench runs, so the score
+  and end bins of a shared result are not judged.
+
 Release 1.1
 -----------
 
@@ -15,8 +86,11 @@ release bars on the same build (run rel11r) ended with::
 
    SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
 
-Commits after b5c8869 change only the documents, the run records and the
-recorded figures, so a build of any of them gives the same files.
+The two commits after b5c8869 that carry its notes and recorded figures
+(2e9db00, 0654468) change only documents and records. From 61d9648 on, main
+builds 1.1's layout as the stage ``5_patch11`` instead (section Release 1.2,
+in preparation), and ``make check-release11`` compares its DEF and netlist with
+the sums of b5c8869's patched database.
 
 What changed
 ~~~~~~~~~~~~
