@@ -65,9 +65,14 @@ mut12, record Mutants on the release 1.2 copy).
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-- The layout: the stage ``5_patch12``, the sign-off of the ECO configuration
-  with ``equiv`` and ``[frozen]``, the DRC draws over the windows that the
-  patch touches, the views and the release run have not been run to the end.
+- The layout: in run rel12 (clean clone of b0a3a0a) the stage ``5_patch12``
+  placed the 276 new cells but failed in detailed routing (DRT-1231, a start
+  cell's pin without an access point, 285 violations left after the first
+  iteration). The sign-off of the ECO configuration with ``equiv`` and
+  ``[frozen]``, the DRC draws over the windows that the patch touches, the
+  views and the release run have therefore not run. The same run rebuilt the
+  frozen design and signed it off (SIGNOFF PASS, 29 passed), and
+  ``check-base`` and ``check-release11`` passed in it.
 - D8 (a beat with both ``pi_sof`` and ``pi_eof``) is open and a listed miss.
 - Frames that join a sequence have no votes in the bench runs, so the score
   and end bins of a shared result are not judged.

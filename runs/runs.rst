@@ -186,3 +186,11 @@ Function runs (``signoff run --only``):
      - 28 of 30 and 17 of 20 mutants (as 1.1), lines 99.38%, branches 97.80%;
        the seed-1 draw 26 of 30 and 18 of 20
      - mutants4.rst
+   * - rel12
+     - b0a3a0a
+     - ``make signoff`` in a clean clone with an empty ``build/``
+     - base-gds, check-base, check-release11 and their failing inputs pass;
+       the frozen design's sign-off SIGNOFF PASS (29 passed); stage
+       ``5_patch12`` failed in detailed routing (DRT-1231), so gds, views and
+       the ECO sign-off failed
+     - release12_frozen.rst

@@ -75,9 +75,12 @@ that make applies to copies under `build/eco/`, and no netlist is committed.
 
 Release 1.2 (D5 to D7) is in progress: the 1.2 copy passes `lock`, `design`
 and `bench` (commit b0a3a0a, CI run of that commit), and its mutant draws keep
-1.1's catch rates (run mut12, `runs/mutants4.rst`). The 1.2 patch stage has not
-yet given a signed-off layout; `runs/runs.rst` says which runs have gone how
-far. D8, a beat with both `pi_sof` and `pi_eof`, is open in the design review
+1.1's catch rates (run mut12, `runs/mutants4.rst`). In run rel12 (`make signoff` in a
+clean clone of b0a3a0a with an empty `build/`) the frozen design was rebuilt
+and signed off (SIGNOFF PASS, 29 passed), `check-base` and `check-release11`
+passed, and the 1.2 patch stage `5_patch12` failed in detailed routing
+(DRT-1231, a start cell's pin without an access point after 276 new cells
+went in; `runs/release12_frozen.rst`). Release 1.2 has no signed-off layout. D8, a beat with both `pi_sof` and `pi_eof`, is open in the design review
 and a listed miss of the 1.2 copy. `make bench-misses` runs three lists: the
 frozen RTL's own misses, the copy's runs on the frozen RTL (which fail there,
 as they should) and the copy's own misses.
