@@ -33,6 +33,9 @@ export ROUTE_END_ITERATION = 64
 export ECO_HOLD_MARGIN = 4
 export ECO_CROSSING_MARGIN = 2
 export ECO_ROUNDS = 2
+# attempts of a patch stage, each routing again the nets of the pins that the router found
+# without an access point in the attempts before
+PATCH_ATTEMPTS = 6
 
 # fill
 export FINAL_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -91,13 +94,18 @@ $$(flow_dir)/eco_patch_$(1).tcl: $$(synth_before_$(1)) $$(flow_dir)/1_synth_$(1)
 	diff -u $$(patch_$(1)) $$@ || { echo "$$(patch_$(1)) is not the patch that the two syntheses give"; rm -f $$@; exit 1; }
 
 $$(stamp_dir)/patch_$(1): $$(flow_dir)/$$(start_$(1)).odb $$(flow_dir)/eco_patch_$(1).tcl $$(stamp_dir)/platform always
-	@$$(call backend_stamp,flow/patch.tcl flow/corners.tcl,constraints/func.sdc $$< $$(flow_dir)/$$(start_$(1)).spef \
+	@$$(call backend_stamp,flow/patch.tcl flow/corners.tcl scripts/patch_attempts.sh,constraints/func.sdc $$< $$(flow_dir)/$$(start_$(1)).spef \
 	  $$(chains_$(1)) $$(patch_$(1))) 'start $$(start_$(1))'
 
 $$(flow_dir)/5_patch$(subst .,,$(1)).odb: $$(stamp_dir)/patch_$(1)
+	scripts/patch_attempts.sh $$(flow_logs)/5_patch$(subst .,,$(1)).log $$(flow_dir)/5_patch$(subst .,,$(1))_access.txt \
+	  $$(PATCH_ATTEMPTS) $$(MAKE) --no-print-directory patch-attempt-$(1)
+
+.PHONY: patch-attempt-$(1)
+patch-attempt-$(1):
 	$$(call pnr_run,flow/patch.tcl,5_patch$(subst .,,$(1)), \
 	  PATCH_FILE=$$(CURDIR)/$$(patch_$(1)) PATCH_START=$$(start_$(1)) PATCH_STAGE=5_patch$(subst .,,$(1)) \
-	  PATCH_CHAINS=$$(CURDIR)/$$(chains_$(1)))
+	  PATCH_CHAINS=$$(CURDIR)/$$(chains_$(1)) PATCH_ACCESS_PINS=$$(CURDIR)/$$(flow_dir)/5_patch$(subst .,,$(1))_access.txt)
 endef
 
 $(foreach release,$(eco_releases),$(eval $(call eco_stage,$(release))))

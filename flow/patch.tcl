@@ -471,10 +471,43 @@ proc route_changed { pins_before round } {
       lappend rerouted $name
     }
   }
+  # A pin that had no access point in an earlier attempt of this stage (DRT-1231, met on
+  # nets that the patch did not touch once the router rips up wires round the new cells)
+  # has its net's wire removed too, so that the router finds the pin's access afresh.
+  set access {}
+  if { $round == "patch" && [file exists $::env(PATCH_ACCESS_PINS)] } {
+    set file [open $::env(PATCH_ACCESS_PINS)]
+    set pins [split [string trim [read $file]] "\n"]
+    close $file
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        utl::error FLW 84 "pin $pin of an earlier attempt is not in the layout"
+      }
+      set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        utl::error FLW 85 "pin $pin of an earlier attempt has no net"
+      }
+      set net [$iterm getNet]
+      if { [lsearch -exact $rerouted [$net getName]] < 0 } {
+        set wire [$net getWire]
+        if { $wire != "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+        lappend rerouted [$net getName]
+      }
+      lappend access [list [$net getName] $pin]
+    }
+  }
+
   set out [open $::summary a]
   puts $out "$round: [llength $rerouted] nets to route again"
   foreach name $rerouted {
     puts $out "  route $name"
+  }
+  foreach entry $access {
+    puts $out "  access: [lindex $entry 0] routed again, since its pin [lindex $entry 1] had no access point in an earlier attempt"
   }
   close $out
   global_route -end_incremental -congestion_report_file $::reports/${::stage}_congestion_$round.rpt
