@@ -438,12 +438,13 @@ close $out
 
 set out [open $summary a]
 puts $out "patch: [llength $::new_cells] cells added, [llength $removed] removed\
-  ([llength $layout_only] of them added by the flow after synthesis), [llength $::lost_loads] inputs moved"
+  ([llength $layout_only] of them not listed by the patch: the layout's old cones differ from\
+  the synthesis that the patch was generated from), [llength $::lost_loads] inputs moved"
 foreach name $layout_only {
-  puts $out "  removed, not in the synthesis: $name"
+  puts $out "  removed, not listed by the patch: $name"
 }
 foreach name $expected_kept {
-  puts $out "  not read after the patch in the synthesis, kept in the layout: $name"
+  puts $out "  listed by the patch as not read, still read in the layout and kept: $name"
 }
 set moved 0
 foreach inst $::new_cells {
@@ -598,6 +599,19 @@ if { [llength $repaired] } {
 }
 
 # paths through the new logic
+# Pins are found one name at a time: a list of escaped names given to get_pins as a whole
+# misses every name with an escaped bracket.
+proc pins_named { names } {
+  set pins {}
+  foreach name $names {
+    set found [get_pins -quiet $name]
+    if { [llength $found] != 1 } {
+      utl::error FLW 86 "pin $name is not in the timing graph"
+    }
+    lappend pins {*}$found
+  }
+  return $pins
+}
 set new_pins {}
 foreach inst $::new_cells {
   foreach iterm [$inst getITerms] {
@@ -606,13 +620,16 @@ foreach inst $::new_cells {
     }
   }
 }
-report_checks -path_delay max -through [get_pins $new_pins] -group_path_count 5 -scenes slow \
+report_checks -path_delay max -through [pins_named $new_pins] -group_path_count 5 -scenes slow \
   -format full_clock_expanded > $reports/${::stage}_setup.txt
-report_checks -path_delay min -through [get_pins $new_pins] -group_path_count 5 -scenes fast \
+report_checks -path_delay min -through [pins_named $new_pins] -group_path_count 5 -scenes fast \
   -format full_clock_expanded > $reports/${::stage}_hold.txt
-report_checks -path_delay max -to [get_pins $::rewired_pins] -group_path_count 5 -scenes slow \
+report_checks -path_delay max -to [pins_named $::rewired_pins] -group_path_count 5 -scenes slow \
   -format full_clock_expanded >> $reports/${::stage}_setup.txt
-report_checks -path_delay min -to [get_pins $::rewired_pins] -group_path_count 5 -scenes fast \
+report_checks -path_delay min -to [pins_named $::rewired_pins] -group_path_count 5 -scenes fast \
   -format full_clock_expanded >> $reports/${::stage}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${::stage}_drv.txt
+# the block's worst paths, beside those through the new logic
+report_checks -path_delay max -group_path_count 3 -scenes slow -format full_clock_expanded > $reports/${::stage}_worst.txt
+report_checks -path_delay min -group_path_count 3 -scenes fast -format full_clock_expanded >> $reports/${::stage}_worst.txt
 puts [exec cat $summary]
