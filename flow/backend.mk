@@ -80,9 +80,21 @@ instances_1.1 = u_grad=dsr_grad\$$altona_dsr.u_grad u_pass2=dsr_rs_col\$$altona_
 patch_1.2 = eco/fix_d5_d7.tcl
 start_1.2 = 5_patch11
 chains_1.2 = $(flow_dir)/reports/scan_chains_5_patch11.txt
-synth_before_1.2 = $(flow_dir)/1_synth_1.1.v
+synth_before_1.2 = $(flow_dir)/1_layout_1.1.v
 stem_1.2 = eco12
 instances_1.2 = u_peak=dsr_peak\$$altona_dsr.u_peak u_pass2=dsr_rs_col\$$altona_dsr.u_pass2
+
+# Release 1.1's layout as a netlist with the layout's names: 1.0's synthesis with the 1.1 patch
+# applied to the modules that the 1.2 patch edits, the other modules from 1.1's synthesis.
+# It must have the function of 1.1's synthesis, or it is removed.
+$(flow_dir)/1_layout_1.1.v: $(flow_dir)/1_synth.v $(patch_1.1) $(flow_dir)/1_synth_1.1.v scripts/patch_netlist.py \
+  scripts/eco_patch.py | $(platform_dir)/config.mk
+	$(PYTHON_EXE) scripts/patch_netlist.py $(flow_dir)/1_synth.v $(patch_1.1) $(flow_dir)/1_synth_1.1.v \
+	  --liberty $(platform_dir)/lib/NLDM $(addprefix --instance ,$(instances_1.2)) -o $@
+	$(PYTHON_EXE) scripts/eco_patch.py $@ $(flow_dir)/1_synth_1.1.v --liberty $(platform_dir)/lib/NLDM \
+	  $(addprefix --instance ,$(instances_1.2)) -o $(flow_dir)/reports/layout_1.1_against_synth.tcl || { rm -f $@; exit 1; }
+	! grep '^patch_' $(flow_dir)/reports/layout_1.1_against_synth.tcl || \
+	  { echo "$@ differs in function from 1.1's synthesis"; rm -f $@; exit 1; }
 
 print-release-stage:
 	@echo $(release_stage)
