@@ -564,16 +564,14 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-# Slew and capacitance over their limits after the patch (an old gate that drives new loads)
-# are repaired first, by buffering the touched nets and sizing the new cells; a patch that
-# leaves none over skips the step.
+# Slew and capacitance over their limits after the patch are counted for the summary. The
+# patch itself buffers an old net that takes many new loads (scripts/eco_patch.py); with the
+# extracted parasitics loaded, repair_design falls back to wire-load models and tries every
+# net of the block, so it is not run here, and the sign-off's electrical check judges.
 set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 set out [open $summary a]
 puts $out "repair: $electrical slew and capacitance limits exceeded"
 close $out
-if { $electrical } {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-}
 repair_timing -setup -setup_margin 0 -max_passes $::env(CTS_REPAIR_PASSES)
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -11,6 +11,8 @@ from pathlib import Path
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC)")
 DATA_PINS = {"D", "ENA", "SE", "SI"}
 LIBERTY_GLOB = "asap7sc7p5t_*_TT_nldm_*.lib*"
+LOADS_PER_BUFFER = 12
+BUFFER = "BUFx4_ASAP7_75t_SL"
 WORDS = 48
 WIDTH = 64 * WORDS
 MASK = (1 << WIDTH) - 1
@@ -460,8 +462,34 @@ def make_patch(old, new, prefix, functions, compiled, seed, stem="eco"):
     return changed, (cells, rewires), dead
 
 
-def write_patch(out, prefix, old, new, changed, patch, dead):
+def buffer_loads(cells, stem):
+    """Buffers in front of the new loads of an old net that takes more than LOADS_PER_BUFFER of
+    them: the old net's driver was sized for its old loads (release 1.2: an OR3x1 that took 46
+    new inputs broke the slew limit). Each buffer takes at most LOADS_PER_BUFFER loads."""
+    loads = {}
+    for index, (_, _, _, pins, _, _) in enumerate(cells):
+        for slot, (pin, reference) in enumerate(pins):
+            if reference[0] == "old" and pin != "CLK":
+                loads.setdefault(reference[1], []).append((index, slot))
+    buffers, count = [], 0
+    cells = [list(cell) for cell in cells]
+    for net in sorted(loads):
+        if len(loads[net]) <= LOADS_PER_BUFFER:
+            continue
+        for start in range(0, len(loads[net]), LOADS_PER_BUFFER):
+            name = f"{stem}_buf_{count}"
+            count += 1
+            buffers.append((name, BUFFER, None, [("A", ("old", net))], "Y", f"{name}_Y"))
+            for index, slot in loads[net][start:start + LOADS_PER_BUFFER]:
+                pins = list(cells[index][3])
+                pins[slot] = (pins[slot][0], ("new", f"{name}_Y"))
+                cells[index][3] = pins
+    return buffers + [tuple(cell) for cell in cells]
+
+
+def write_patch(out, prefix, old, new, changed, patch, dead, stem="eco"):
     cells, rewires = patch
+    cells = buffer_loads(cells, stem)
     lines = [f"# {prefix}: {len(changed)} changed inputs of registers and clock gates, "
              f"{len(cells)} new cells, {len(dead)} old cells no longer read"]
     for old_name, _, _ in changed:
@@ -540,7 +568,7 @@ def main():
         new = Netlist(new_texts, module, functions)
         changed, patch, dead = make_patch(old, new, prefix, functions, compiled, args.seed, args.stem)
         if changed:
-            write_patch(out, prefix, old, new, changed, patch, dead)
+            write_patch(out, prefix, old, new, changed, patch, dead, args.stem)
             total += len(changed)
         else:
             out.append(f"# {prefix}: unchanged")

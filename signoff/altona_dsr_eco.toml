@@ -18,45 +18,26 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$flow/5_patch11.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The sixteen new flip-flops of the peak picker, which are new sinks of its clock, and the 112
+# The sixteen new flip-flops of the peak picker, which are new sinks of its clock, and the 94
 # old gates of the peak picker and of the column pass that the patch replaces and that nothing
 # reads after it: the stage removes them as dead cones of the moved inputs (summary of stage
-# 5_patch12). 76 of them the patch lists as unread; 36 more it does not list, since the
-# layout's old cones differ from the 1.1 synthesis that the patch was generated from; 19 that
-# it lists are still read in the layout and stay.
+# 5_patch12). The patch lists 97 gates as unread; three of them (u_peak._7795_, _7797_,
+# _7798_) are still read in the layout and stay.
 except = [
   "u_peak.frame_joined*",
   "u_peak.end_pending_joined*",
-  "u_pass2._09912_",
   "u_pass2._09913_",
   "u_pass2._09914_",
   "u_pass2._09915_",
-  "u_pass2._09916_",
-  "u_pass2._09917_",
-  "u_pass2._09918_",
-  "u_pass2._09919_",
-  "u_pass2._09920_",
   "u_pass2._09921_",
-  "u_pass2._09922_",
-  "u_pass2._09923_",
   "u_pass2._09924_",
-  "u_pass2._09925_",
   "u_pass2._09926_",
-  "u_pass2._09927_",
   "u_pass2._09928_",
-  "u_pass2._09929_",
-  "u_pass2._09930_",
   "u_pass2._09931_",
-  "u_pass2._09932_",
   "u_pass2._09933_",
-  "u_pass2._09935_",
   "u_pass2._09936_",
-  "u_pass2._10679_",
   "u_pass2._10680_",
-  "u_pass2._10681_",
   "u_pass2._10682_",
-  "u_pass2._10683_",
-  "u_pass2._10684_",
   "u_pass2._10685_",
   "u_pass2._10686_",
   "u_pass2._10687_",
@@ -142,11 +123,10 @@ except = [
 ]
 reason = "the fix of three input sequences is patched into the signed-off layout, whose pins, outline, tree and cells integration has read; the new flip-flops add sinks to the clock tree, and the cells left out are the gates that the patch replaces and that nothing reads after it"
 
-# Targets of the patch, set from its plan before it was run: no start cell moved or resized,
-# 260 new gates and 16 new flip-flops with room for the repair of the touched paths, and only
-# the touched nets routed again. The plan allowed the 95 old gates that the patch lists as
-# unread; the stage's first routed build (run rel12b) removed 112 (see [frozen]), and the target
-# follows that count, set before the sign-off of the ECO configuration first ran.
+# Targets of the patch, set from its plan before the sign-off ran: no start cell moved or
+# resized, 286 new gates (10 of them buffers in front of new loads) and 16 new flip-flops with
+# room for the repair of the touched paths, at most the 97 old gates that the patch lists as
+# unread, and only the touched nets routed again.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -161,7 +141,7 @@ max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 112
+max = 97
 
 [[goal]]
 figure = "nets_rerouted"
