@@ -82,6 +82,8 @@ start_1.2 = 5_patch11
 chains_1.2 = $(flow_dir)/reports/scan_chains_5_patch11.txt
 synth_before_1.2 = $(flow_dir)/1_layout_1.1.v
 stem_1.2 = eco12
+# old nets are reused only where their cones have the new nets' structure (scripts/eco_patch.py)
+reuse_1.2 = structure
 instances_1.2 = u_peak=dsr_peak\$$altona_dsr.u_peak u_pass2=dsr_rs_col\$$altona_dsr.u_pass2
 
 # Release 1.1's layout as a netlist with the layout's names: 1.0's synthesis with the 1.1 patch
@@ -102,7 +104,7 @@ print-release-stage:
 define eco_stage
 $$(flow_dir)/eco_patch_$(1).tcl: $$(synth_before_$(1)) $$(flow_dir)/1_synth_$(1).v scripts/eco_patch.py | $$(platform_dir)/config.mk
 	$$(PYTHON_EXE) scripts/eco_patch.py $$(synth_before_$(1)) $$(flow_dir)/1_synth_$(1).v --liberty $$(platform_dir)/lib/NLDM \
-	  $$(addprefix --instance ,$$(instances_$(1))) --stem $$(or $$(stem_$(1)),eco) -o $$@
+	  $$(addprefix --instance ,$$(instances_$(1))) --stem $$(or $$(stem_$(1)),eco) $$(if $$(reuse_$(1)),--reuse $$(reuse_$(1))) -o $$@
 	diff -u $$(patch_$(1)) $$@ || { echo "$$(patch_$(1)) is not the patch that the two syntheses give"; rm -f $$@; exit 1; }
 
 $$(stamp_dir)/patch_$(1): $$(flow_dir)/$$(start_$(1)).odb $$(flow_dir)/eco_patch_$(1).tcl $$(stamp_dir)/platform always

@@ -92,7 +92,7 @@ class Editor:
         kind = words[0]
         if kind == "net":
             return escaped(local(prefix, words[1]))
-        if kind == "pins":
+        if kind in ("pins", "nearest"):
             for pin in words[1:]:
                 name, terminal = tcl_words(pin)
                 entry = self.instances.get(local(prefix, name))
@@ -155,7 +155,7 @@ class Editor:
         for kind, pins in self.added:
             body = ",\n".join(f"    .{pin}({expression})" for pin, expression in pins.items() if pin != "_name")
             extra += f"  {kind} {pins['_name']} (\n{body}\n  );\n"
-        return re.sub(r"\n?endmodule\s*$", "\n" + extra + "endmodule\n", text)
+        return re.sub(r"\n?endmodule\s*$", lambda _: "\n" + extra + "endmodule\n", text)
 
 
 def local(prefix, name):
@@ -192,7 +192,7 @@ def main():
         if prefix not in editors:
             continue
         editor = editors[prefix]
-        if command == "patch_cell":
+        if command in ("patch_cell", "patch_register"):
             master, output, net = words[2], words[3], words[4]
             pins = {"_name": escaped(local(prefix, name)), output: escaped(local(prefix, net))}
             for pin in words[5:]:
