@@ -387,6 +387,15 @@ def layout_reference(netlist, prefix, net):
     for cell, pin in netlist.loads.get(net, []):
         if cell in netlist.cells:
             pins.append((f"{prefix}/{cell}", pin))
+    # A net with no driving cell (a port) may reach the layout only through buffers, which the
+    # flow removes: the pins of the buffers' outputs carry the same function.
+    if not (driver and driver[0] == "cell"):
+        for cell, pin in netlist.loads.get(net, []):
+            kind, connections = netlist.cells.get(cell, ("", {}))
+            if re.match(r"^(BUF|HB)", kind) and connections.get("Y") is not None:
+                for load, load_pin in netlist.loads.get(connections["Y"], []):
+                    if load in netlist.cells:
+                        pins.append((f"{prefix}/{load}", load_pin))
     if not pins:
         raise PatchError(f"no cell pin carries {net} in the old netlist")
     return pins
