@@ -18,14 +18,15 @@ gds = "$flow/6_final.gds"
 [frozen]
 start = "$flow/5_patch11.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The sixteen new flip-flops of the peak picker, which are new sinks of its clock, and the 94
-# old gates of the peak picker and of the column pass that the patch replaces and that nothing
-# reads after it: the stage removes them as dead cones of the moved inputs (summary of stage
-# 5_patch12). The patch lists 97 gates as unread; three of them (u_peak._7795_, _7797_,
-# _7798_) are still read in the layout and stay.
+# The sixteen new flip-flops of the peak picker, which are new sinks of its clock, and the
+# 134 old gates of the peak picker and of the column pass that the patch replaces and that
+# nothing reads after it: the stage removes them as dead cones of the moved inputs (summary
+# of stage 5_patch12). The patch lists 138 gates as unread; 4 of them (u_peak._7795_,
+# _7797_, _7798_ and _7944_) are still read in the layout and stay.
 except = [
   "u_peak.frame_joined*",
   "u_peak.end_pending_joined*",
+  "u_pass2._09912_",
   "u_pass2._09913_",
   "u_pass2._09914_",
   "u_pass2._09915_",
@@ -35,6 +36,7 @@ except = [
   "u_pass2._09928_",
   "u_pass2._09931_",
   "u_pass2._09933_",
+  "u_pass2._09935_",
   "u_pass2._09936_",
   "u_pass2._10680_",
   "u_pass2._10682_",
@@ -44,6 +46,10 @@ except = [
   "u_pass2._10689_",
   "u_pass2._10690_",
   "u_pass2._10691_",
+  "u_peak._7790_",
+  "u_peak._7791_",
+  "u_peak._7792_",
+  "u_peak._7793_",
   "u_peak._7794_",
   "u_peak._7796_",
   "u_peak._7799_",
@@ -68,15 +74,32 @@ except = [
   "u_peak._7819_",
   "u_peak._7820_",
   "u_peak._7821_",
+  "u_peak._7822_",
   "u_peak._7823_",
   "u_peak._7824_",
+  "u_peak._7928_",
+  "u_peak._7929_",
+  "u_peak._7930_",
+  "u_peak._7931_",
+  "u_peak._7932_",
+  "u_peak._7933_",
+  "u_peak._7934_",
+  "u_peak._7935_",
+  "u_peak._7936_",
+  "u_peak._7937_",
+  "u_peak._7938_",
+  "u_peak._7939_",
+  "u_peak._7940_",
   "u_peak._7941_",
+  "u_peak._7942_",
   "u_peak._7943_",
+  "u_peak._7945_",
   "u_peak._7946_",
   "u_peak._7947_",
   "u_peak._7948_",
   "u_peak._7949_",
   "u_peak._7950_",
+  "u_peak._7951_",
   "u_peak._7952_",
   "u_peak._7953_",
   "u_peak._7954_",
@@ -92,11 +115,22 @@ except = [
   "u_peak._7964_",
   "u_peak._7965_",
   "u_peak._7966_",
+  "u_peak._7967_",
+  "u_peak._7968_",
+  "u_peak._7969_",
+  "u_peak._7970_",
+  "u_peak._7971_",
+  "u_peak._7972_",
+  "u_peak._7973_",
+  "u_peak._7974_",
+  "u_peak._7975_",
+  "u_peak._7976_",
   "u_peak._7977_",
   "u_peak._7978_",
   "u_peak._7979_",
   "u_peak._7980_",
   "u_peak._7981_",
+  "u_peak._7982_",
   "u_peak._7983_",
   "u_peak._7984_",
   "u_peak._7985_",
@@ -120,12 +154,18 @@ except = [
   "u_peak._8004_",
   "u_peak._8005_",
   "u_peak._8006_",
+  "u_peak._9137_",
+  "u_peak._9138_",
+  "u_peak._9146_",
+  "u_peak._9147_",
+  "u_peak._9148_",
+  "u_peak._9149_",
 ]
 reason = "the fix of three input sequences is patched into the signed-off layout, whose pins, outline, tree and cells integration has read; the new flip-flops add sinks to the clock tree, and the cells left out are the gates that the patch replaces and that nothing reads after it"
 
 # Targets of the patch, set from its plan before the sign-off ran: no start cell moved or
-# resized, 286 new gates (10 of them buffers in front of new loads) and 16 new flip-flops with
-# room for the repair of the touched paths, at most the 97 old gates that the patch lists as
+# resized, 352 new gates (2 of them buffers in front of new loads) and 16 new flip-flops with
+# room for the repair of the touched paths, at most the 138 old gates that the patch lists as
 # unread, and only the touched nets routed again.
 [[goal]]
 figure = "cells_moved"
@@ -141,7 +181,7 @@ max = 400
 
 [[goal]]
 figure = "cells_removed"
-max = 97
+max = 138
 
 [[goal]]
 figure = "nets_rerouted"
