@@ -212,8 +212,9 @@ Later findings
        ``pi_eof``. The last output row of the well-formed frame then starts
        late, or is cut off, and is formed from the bad frame's lines.
      - medium
-     - Fixed by the release 1.2 patch (the run passes on the 1.2 copy's RTL;
-       release 1.2's layout is not yet signed off). A ``pi_eof`` that comes before the last output
+     - Fixed in release 1.2 (run rel12g: the run passes on the 1.2 copy's RTL
+       and on its final netlist, which equivalence proves equal to the 1.2
+       synthesis). A ``pi_eof`` that comes before the last output
        row of the frame before has read its stores starts no tail, so the bad
        frame gets no tail rows (specification, section Line stores).
      - ``test=tail_restart`` (ends and cuts on beats of the bad frame's first
@@ -225,8 +226,8 @@ Later findings
        comes about 360 cycles after the ``pi_sof``, where the interface allowed
        256. Pixels and the results of well-formed frames are correct.
      - low
-     - Specified with the release 1.2 patch (the run passes on the 1.2 copy's
-       RTL; release 1.2's layout is not yet signed off). One sequence runs at a time, since the scan
+     - Specified and fixed in release 1.2 (run rel12g: the run passes on the
+       1.2 copy's RTL and final netlist). One sequence runs at a time, since the scan
        clears the banks, so a frame that ends while one runs waits for it. The
        specification gives the exact cycle of every result and a bound of 384
        cycles for a frame that waits (section Peak picker). A well-formed frame
@@ -238,8 +239,8 @@ Later findings
        result between them, so the frame number and ``FRAMES`` of every later
        frame, well-formed ones included, fall one behind for each such pair.
      - medium
-     - Fixed by the release 1.2 patch (the run passes on the 1.2 copy's RTL;
-       release 1.2's layout is not yet signed off). The specification defines sequences that overlap:
+     - Fixed in release 1.2 (run rel12g: the run passes on the 1.2 copy's RTL
+       and final netlist). The specification defines sequences that overlap:
        at most one waits, later frames join it and share its result, which
        carries the number of the last of them, and ``FRAMES`` counts them all.
        The peak picker counts the frames that join.

@@ -5,6 +5,43 @@ Altona-DSR is one flat hard block, ``altona_dsr``, placed eight times in the
 image processor, once for each 1,024-pixel tap group. These notes give what the
 chip level must provide and what it receives.
 
+Release 1.2
+-----------
+
+Release 1.2 is a second functional ECO, on the layout of release 1.1. Pins,
+outline, clock tree and the placement of every cell but 134 replaced gates are
+those of 1.1; 16 new flip-flops join the peak picker's clock and its scan
+chains (three chains grow, the longest to 259 flip-flops). The LEF and the
+``shift`` SDC are byte for byte 1.1's. The ``func`` SDC keeps every delay and
+uncertainty, and names another register's clock pin as the reference of the
+port delays (``u_grad/high_top[19]$_DFF_P_/CLK`` in place of
+``u_coef/clamped[2]$_SDFF_PP0_/CLK``; the two have the same latency within
+0.01 ps). A chip level built on 1.1 reads the new Liberty views, netlist and
+``func`` SDC. Figures from the views of run rel12g, against the committed 1.1
+views, compared table by table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - change from 1.1
+   * - port setup and hold arcs
+     - at most 7.56 ps at SS, 5.27 ps at TT and 4.21 ps at FF, all on the
+       setup of ``s_axi_araddr[3]`` to ``s_axi_aclk`` (SS: 99.88 to
+       106.81 ps, rise), whose read paths pass the peak picker's changed
+       counters
+   * - clock latency (``clk``, SS)
+     - 239.69 to 239.70 ps at the latest register
+   * - cell area in the views
+     - 10,807.653 to 10,835.089 um2
+
+In function, a bad frame that follows a well-formed frame with no gap no
+longer restarts the column pass's tail (design review D5), a bad frame's
+result may wait for a sequence that runs, at most 384 cycles after its end
+(D6, specification section Peak picker), and frames that end while a
+sequence waits share its result, with ``FRAMES`` and every frame number
+counting every frame (D7). Well-formed streams give the outputs of 1.1.
+
 Release 1.1
 -----------
 

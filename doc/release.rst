@@ -1,12 +1,27 @@
 Altona-DSR releases
 ===================
 
-Release 1.2, in preparation
----------------------------
+Release 1.2
+-----------
 
-Release 1.2 is to correct design review D5, D6 and D7 by a second functional
-ECO, on release 1.1's routed layout. It is not released: no build of its
-layout has yet passed the sign-off.
+Release 1.2 corrects three input sequences on which release 1.1 differed from
+the specification (design review D5, D6 and D7) by a second functional ECO, on
+1.1's routed layout. Pins, outline, clock tree and every other cell stay as
+released. Run rel12g, ``make signoff`` at commit 72482b0, ran the base, the
+1.1 stage with its checksum comparison, the 1.2 stage, the views, the
+sign-off of the ECO configuration, the sign-off of the frozen design and the
+own checks. The ECO configuration ended::
+
+   SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
+
+The build folder of rel12g started empty in a clean clone of 37e129c and was
+used by the runs rel12b to rel12f before it (``runs/release12.rst``); make
+rebuilt in each run every stage whose inputs' content had changed, so rel12g
+rebuilt nothing of the base (whose inputs no commit since changed) and reused
+the stage ``5_patch12`` and the views that the same commit's
+``make build/flow/6_final.gds`` and ``make views`` had just written. A clean
+clone of 72482b0 with an empty ``build/`` has not been run through
+``make signoff``.
 
 The form of the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -31,16 +46,20 @@ database:
   and netlist with the sums of the patched database that a build of b5c8869
   gives (``eco/release_1.1.sha256``), and ``make test-release11`` sees the
   comparison miss on a wrong input (``5_eco``).
-- The stage ``5_patch12`` applies ``eco/fix_d5_d7.tcl``, generated from the
-  1.1 and 1.2 syntheses (260 new gates, 16 new flip-flops, 51 moved inputs, 95
-  gates that nothing reads afterwards), to ``5_patch11``. A new flip-flop is a
-  scan flip-flop stitched into the nearest chain, and the stage writes the
-  traced chains.
+- The stage ``5_patch12`` applies ``eco/fix_d5_d7.tcl`` to ``5_patch11``.
+  The patch is generated from the netlist of 1.1's layout
+  (``1_layout_1.1.v``: 1.0's synthesis with the 1.1 patch applied, which make
+  checks against 1.1's synthesis) and the 1.2 synthesis: 352 new gates, 16
+  new flip-flops, 59 moved inputs and 138 gates that nothing reads afterwards.
+  An old net is reused only where its cone has the new net's cells and pin
+  order. A new flip-flop is a scan flip-flop stitched into the nearest chain,
+  and the stage writes the traced chains.
 - ``signoff/altona_dsr_eco.toml`` signs off the ECO: the locked limits, the
   1.2 copy, its synthesis, ``[frozen]`` from ``5_patch11`` (ports, pins, pin
   order, outline, clock tree and placement kept, except the new flip-flops
-  and the replaced gates) and its goals, written before the run: no cell
-  moved or resized, at most 400 added, 95 removed and 900 nets rerouted.
+  and the replaced gates) and its goals, written before its sign-off ran: no
+  cell moved or resized, at most 400 added, 138 removed and 900 nets
+  rerouted.
 
 What changes in function
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,26 +75,145 @@ What changes in function
   which carries the number of the last of them; ``FRAMES`` and every later
   frame number count every frame that began.
 
-The 1.2 copy passes ``lock``, ``design`` and ``bench`` (CI run ci12 on
-b0a3a0a), with the runs ``tail_restart``, ``first_line_cut`` (which reaches
-``tail_reads``) and ``double_cut``; on the frozen RTL these runs fail, as
-``make bench-misses`` shows. Its mutant draws keep 1.1's catch rates (run
-mut12, record Mutants on the release 1.2 copy).
+
+Build of 1.2
+~~~~~~~~~~~~
+
+The stage ``5_patch12`` applies the patch with the parasitics of 1.1's
+extraction, removes the gates that nothing reads, legalizes the 368 new cells
+beside the cells that they connect to with every start cell locked, routes
+the 525 nets whose pins changed again (incremental global route, then
+detailed route), extracts, and runs a repair round restricted to the new
+cells and the changed nets (nothing to repair). The first attempt's detailed
+route stopped at a start cell's pin without an access point (DRT-1231,
+``u_result_bus/out_data[38]``) on a net that the patch does not touch; the
+stage runs in attempts (``scripts/patch_attempts.sh``), and the second
+attempt routed that pin's net again too and ended with 0 router violations.
+Fill and GDS follow as in 1.0.
+
+Frozen layout of 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The ``[frozen]`` table compares the final layout with ``5_patch11.odb``,
+1.1's routed and extracted block before fill. Ports, pins, pin order,
+outline, clock tree and placement are kept, except the 16 new flip-flops
+(new sinks of the clock) and the 134 replaced gates, which ``except`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - goal
+   * - ``cells_added``
+     - 368 (352 gates, 2 of them buffers in front of new loads, and 16
+       flip-flops)
+     - at most 400
+   * - ``cells_removed``
+     - 134 (of the 138 that the patch lists; 4 are still read in the layout)
+     - at most 138
+   * - ``cells_resized``, ``cells_moved``
+     - 0, 0
+     - 0, 0
+   * - ``nets_rerouted``
+     - 806 (525 whose pins changed, and neighbours that the router moved)
+     - at most 900
+
+Equivalence proves the final netlist equal to the 1.2 copy's synthesis with
+no undecided point: 157 of 157 outputs, 7,979 of 7,979 registers (next
+states, clocks and resets) and 1,752 of 1,752 macro inputs. ``rtl`` passes
+as in 1.1 (3 of 26,331 points on 20,000 random cycles).
+
+Results of 1.2
+~~~~~~~~~~~~~~
+
+Sign-off figures of rel12g beside 1.1's (run rel11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - setup slack, ``func``, SS and FF
+     - +116.2 ps, +336.5 ps
+     - +116.2 ps, +336.4 ps
+   * - setup slack, ``shift``, SS
+     - +4,532 ps
+     - +4,529 ps
+   * - hold slack, FF and SS
+     - +4.4 ps, +26.9 ps
+     - +4.4 ps, +27.0 ps
+   * - worst path through the new logic (flow extraction)
+     - setup +316.1 ps at SS, hold +58.3 ps at FF
+     - setup +178.5 ps at SS (``u_peak/frame_joined[0]`` to
+       ``u_peak/stat_bad[15]``), hold +20.4 ps at FF
+       (``u_peak/end_pending_joined[5]`` to ``end_pending_joined[3]``)
+   * - slew, capacitance, fanout
+     - within the limits
+     - within the limits
+   * - static drop at TT (sign-off)
+     - 1.75%
+     - 1.75%
+   * - scan chains
+     - 32, longest 251, all flushed
+     - 32, longest 259, all flushed
+   * - placed cells, wire
+     - 51,130, 283,514 um
+     - 51,364, 287,153 um
+   * - power, workload at TT
+     - 121.0 mW
+     - 121.0 mW
+
+The paths through the new logic are in ``build/flow/reports/5_patch12_setup.txt``
+and ``5_patch12_hold.txt``, the block's worst paths in ``5_patch12_worst.txt``.
 
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-- The layout: in run rel12 (clean clone of b0a3a0a) the stage ``5_patch12``
-  placed the 276 new cells but failed in detailed routing (DRT-1231, a start
-  cell's pin without an access point, 285 violations left after the first
-  iteration). The sign-off of the ECO configuration with ``equiv`` and
-  ``[frozen]``, the DRC draws over the windows that the patch touches, the
-  views and the release run have therefore not run. The same run rebuilt the
-  frozen design and signed it off (SIGNOFF PASS, 29 passed), and
-  ``check-base`` and ``check-release11`` passed in it.
+- DRC: see ``runs/release12.rst`` for the draws over the windows that the
+  patch touched.
 - D8 (a beat with both ``pi_sof`` and ``pi_eof``) is open and a listed miss.
 - Frames that join a sequence have no votes in the bench runs, so the score
   and end bins of a shared result are not judged.
+- ``make signoff`` from a clean clone of the release commit with an empty
+  ``build/`` has not been run (see above).
+
+Files of 1.2
+~~~~~~~~~~~~
+
+Build products of run rel12g; text views committed in ``views/``. SPEF sums
+are taken without the ``*DATE`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/flow/6_final.gds``
+     - ``e7a3c438f545cae5593940a0a76a6ef956933e1b935e39714c107d1ddc234582``
+       (changes with every build, in the time stamps of its structures)
+   * - ``build/flow/6_final.def``
+     - ``22efb3522883a2af1d04b419216a3ad9f091c8056a6c3721f2bc232983dc3ecd``
+   * - ``build/views/altona_dsr.v``
+     - ``50249c65469d1a170386f671bc41575b4bb8e9e7aa59c576f03c13eb9ca7a1dc``
+   * - ``build/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``1e98b9af97fa946198f427dfc4cdec72d4294d7b26e53b922022b3ac907537f4``
+       (one extraction, three copies)
+   * - ``views/altona_dsr.lef``
+     - ``ca2d307d3057bea8ff919d9b5d2aa38ae21b8de2b23fb1fd82f4c13bac2dc6be``
+       (1.1's)
+   * - ``views/altona_dsr_ss.lib``
+     - ``a832768d4b0dc090075b6eac948c69cefeffa4f93675305c856ef4f7c8b2719f``
+   * - ``views/altona_dsr_tt.lib``
+     - ``e3f58efc9c45357e87c137ca205980b80c637dcf88d3f2f578dcd83c43da9675``
+   * - ``views/altona_dsr_ff.lib``
+     - ``ce07f18b6a24739cbfb7712ced679502e20acbbb0dd895c24b642d009fed34a6``
+   * - ``views/altona_dsr_func.sdc``
+     - ``2e036e61c547e4727da9fb3260a28bbcb37a7d9838b6f185aaf15bf25ffe4c8a``
+   * - ``views/altona_dsr_shift.sdc``
+     - ``0acb080bc20e7af8124a25df420a9298ffe86ad0d76d203bf6f95ddfebeeaf0d``
+       (1.1's)
 
 Release 1.1
 -----------
@@ -93,8 +231,7 @@ release bars on the same build (run rel11r) ended with::
 
 The two commits after b5c8869 that carry its notes and recorded figures
 (2e9db00, 0654468) change only documents and records. From 61d9648 on, main
-builds 1.1's layout as the stage ``5_patch11`` instead (section Release 1.2,
-in preparation), and ``make check-release11`` compares its DEF and netlist with
+builds 1.1's layout as the stage ``5_patch11`` instead (section Release 1.2), and ``make check-release11`` compares its DEF and netlist with
 the sums of b5c8869's patched database.
 
 What changed

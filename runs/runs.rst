@@ -134,6 +134,29 @@ Runs
      - 0; DRC and LVS pass
      - 51,130 cells; DEF byte for byte eco1's
      - release11.rst
+   * - rel12b to rel12f
+     - fc10a81 to e7523ac
+     - ``make signoff`` and stage builds in one build folder (started empty
+       at 37e129c): base, ``5_patch11``, ``5_patch12`` in attempts
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0 router violations (second attempt); ECO sign-off failed on
+       ``equiv`` (rel12c, rel12e)
+     - patch generator faults found and fixed
+     - release12.rst
+   * - rel12g, rel12r, rel12rec
+     - 72482b0
+     - ``make signoff`` on that build (stages and views up to date), then
+       ``--release`` and ``--record``
+     - +0.116 (SS)
+     - 0
+     - +0.0044 (FF)
+     - 0
+     - 0; DRC and LVS pass; nine ``--seed`` draws over the 67 touched windows
+     - 51,364 cells; 368 added, 134 removed
+     - release12.rst
 
 Function runs (``signoff run --only``):
 

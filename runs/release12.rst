@@ -1,0 +1,140 @@
+Runs rel12b to rel12g: the 1.2 patch stage on the rebuilt 1.1 layout
+=====================================================================
+
+All runs used one build folder, which started empty in a clean clone of commit
+37e129c. The checkout was moved forward between runs (and once during the
+first, while ``base-gds`` ran, whose inputs no later commit changes); make
+redoes a stage when the content of its inputs changes (``scripts/stamp.py``),
+so each run rebuilt only what its commit changed: the base stages were built
+once, stage ``5_patch11`` again whenever ``flow/patch.tcl`` changed, and
+stage ``5_patch12`` in every run. 8 threads a stage, the frozen sign-off on 4
+cores beside the stages.
+
+rel12b (37e129c, then fc10a81): frozen design and the first routed patch
+---------------------------------------------------------------------------
+
+``make signoff``. ``base-gds`` built release 1.0 from ``rtl/`` in 50 minutes,
+``check-base`` and ``check-release11`` passed (their DEF and netlist sums
+equal release 1.0's and b5c8869's), as did ``test-base`` and
+``test-release11`` (both comparisons miss on a wrong input), and the frozen
+design's sign-off ended ``SIGNOFF PASS altona_dsr: 29 passed``.
+
+Stage ``5_patch12`` ran in attempts (``scripts/patch_attempts.sh``, commit
+fc10a81). The first attempt's detailed route stopped in its second
+iteration with::
+
+   [ERROR DRT-1231] Pin u_result_bus/out_data\[38\]$_DFF_P_/D does not have access point
+
+on a net that the patch does not touch; the second attempt removed that
+net's wire too (``u_result_bus/data_stage[116]``) and routed with 0
+violations. The stage then failed in its own path report: ``get_pins``
+given the whole list of new pins missed every name with an escaped bracket,
+which is every new flip-flop (16 STA-0363 warnings, which the stage's log
+check rejects).
+
+rel12c (224b84e): the first signed-off attempt, with a wrong column-pass patch
+------------------------------------------------------------------------------
+
+Pins found one name at a time. The stage passed (2 attempts, 10.7 min), fill
+and GDS and the views followed, and the ECO sign-off failed:
+
+- ``equiv``: 26 of 7,979 registers' next states differed from the 1.2
+  synthesis (``u_pass2.tail_*`` and counters of the peak picker).
+- ``electrical``: 96 pins over the slew limit at SS (worst
+  ``u_peak/eco12_102/A1``, 0.540 ns against 0.32) and ``u_peak/_7566_/Y``
+  over the capacitance limit (48.4 fF against 46.1): an OR3x1 of the layout
+  had taken 46 new loads.
+- ``rebuilt``: the views were 1.1's.
+
+``reset-xcheck`` failed too (``po_*`` unknown after reset). The stage's own
+estimate of setup at SS fell from +116.2 to +57.0 ps, on the path through
+that OR3x1. The run was stopped during ``check-abstract``.
+
+Two causes were found in the patch generator. The 1.2 patch had been
+generated from 1.1's synthesis, whose column pass names its gates otherwise
+than the layout (built from 1.0's synthesis and the 1.1 patch), so some of
+its sources named other nets. ``scripts/patch_netlist.py`` (commit 975f6c2)
+now writes the layout's netlist of 1.1 (``build/flow/1_layout_1.1.v``: 1.0's
+synthesis with the 1.1 patch applied in the modules that the 1.2 patch
+edits, the other modules from 1.1's synthesis); make checks that it has the
+function of 1.1's synthesis, and the 1.2 patch is generated from it.
+
+rel12d (975f6c2): repair of slew in the stage
+---------------------------------------------
+
+``make build/flow/6_final.gds``. The stage ran ``repair_design`` when a
+limit was exceeded; with the extracted parasitics loaded it fell back to
+wire-load models for every net of the block and stopped (RSZ-3006, a buffer
+in front of a held load). The step was removed; the generator instead puts a
+BUFx4 in front of each group of at most 12 new loads of one old net
+(commit 0969e56).
+
+rel12e (0969e56): the whole sign-off, with the patch still wrong
+----------------------------------------------------------------
+
+``make signoff``: 17 of 18 steps passed and the ECO sign-off failed. Stage
+``5_patch12``: 302 cells added, 94 removed, 461 nets routed again (2
+attempts, 0 router violations), setup at SS back to +116.2 ps, no slew or
+capacitance over its limit. Sign-off: ``electrical``, ``frozen``, ``slack``,
+``drc``, ``lvs``, ``gatesim`` (24 of 24), ``bench``, ``mutants`` and
+``goals`` (9 of 9) passed; ``equiv`` found 25 registers unequal (10 of the
+column pass's tail schedule, 15 high bits of the peak picker's counters),
+``rtl`` 2,387 registers and 5 outputs unequal to the 1.2 RTL on random
+cycles, and ``rebuilt`` the 1.1 views. The own checks passed (scan flush,
+reset X-check, Vt mix, check-abstract and its failing input, IR report,
+pictures, layers, targets); the listed bench misses failed as listed.
+
+The cause: the generator reused an old net wherever its value on 3,072
+random vectors equalled a new net's. Two other seeds gave patches with 38
+and 48 changed register inputs instead of 40, so the matching was not
+sound. Applying the patch to the layout netlist (``patch_netlist.py``) and
+comparing the result with the 1.2 synthesis on other seeds reproduced the
+failure (21 registers unequal with seed 7). From commit e7523ac the
+generator takes 32,768 vectors, and for release 1.2 (``reuse_1.2 =
+structure``) reuses an old net only where its cone has the new net's cells
+and pin order; the patch grew to 352 gates and 16 flip-flops, 59 moved
+inputs and 138 gates that nothing reads, and its netlist-level comparison
+with the 1.2 synthesis found no unequal register with seeds 1, 7, 11, 13
+and 17. The 1.1 patch that the generator gives is unchanged.
+
+rel12f (e7523ac): a source that the layout no longer has
+--------------------------------------------------------
+
+The stage stopped at once (FLW-0071): the only pin named for the peak
+picker's ``rst`` was the input of its synthesis buffer ``u_peak/_6528_``,
+which the flow removed. From commit 1c75dd2 a net with no driving cell is
+also found through the buffers that it feeds; every source of the patch then
+found a pin in the 1.1 layout (checked on ``5_patch11.odb`` before the run).
+
+rel12g (72482b0): release 1.2 signed off
+----------------------------------------
+
+``make build/flow/6_final.gds`` at 1c75dd2 rebuilt stage ``5_patch12`` (two
+attempts, 9.5 min; the first stopped at DRT-1231 as before, the second routed
+with 0 violations), fill and GDS; ``make views`` wrote the views, which commit
+72482b0 holds together with the ECO configuration's ``except`` list (3238c4a),
+written from the stage's summary before any sign-off of this patch ran. Then
+``make signoff`` at 72482b0, on the same build: base, ``check-base``,
+``check-release11`` and their failing inputs pass; the stages and views were
+up to date; the ECO sign-off ended::
+
+   SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
+
+Stage ``5_patch12`` (summary ``build/flow/reports/5_patch12.txt``): 368
+cells added (352 gates, 2 of them buffers, 16 scan flip-flops stitched into
+the nearest chains), 134 removed, 59 inputs moved, 525 nets routed again;
+setup at SS +116.2 ps and hold at FF +4.4 ps after extraction, as before the
+patch; no slew or capacitance over its limit; nothing to repair.
+
+Sign-off figures (``report.json``): setup func SS +116.2 ps, TT +290.8 ps,
+FF +336.4 ps; shift SS +4,529 ps; hold FF +4.4 ps, TT +14.3 ps, SS +27.0 ps;
+``frozen`` 7 of 7 (cells_added 368, cells_removed 134, cells_resized 0,
+cells_moved 0, nets_rerouted 806); ``equiv`` 157 of 157 outputs, 7,979 of
+7,979 registers (next state, clock, reset), 1,752 of 1,752 macro inputs;
+``rtl`` 7 of 7 (3 of 26,331 points on 20,000 random cycles); ``gatesim`` 24
+of 24 (12 runs on the synthesis and on the final netlist, ``tail_restart``,
+``first_line_cut`` and ``double_cut`` among them); ``bench`` 16 of 16;
+coverage 99.38% of lines and 97.80% of branches; mutants 28 of 30 and 17 of
+20 (survivors 11, 29, 90, 101 and 103, as in run mut12); goals 9 of 9;
+static drop 1.75%; power 121.0 mW; 51,364 placed cells; wire 287,153 um;
+``drc`` on the default draw: pass, 49,857 markers in 17 stock rules.

@@ -7,81 +7,75 @@ six angle bins, reports the angle and the street-edge offsets, and deskews the
 4 Gpixel/s stream with a three-pass shear. It is implemented on ASAP7 with M8 and
 M9 removed (seven metals) at 1.0 GHz, with twelve 128x64 register-file macros.
 
-![routed layout](runs/release11_small.png)
+![routed layout](runs/release12_small.png)
 
-Layout of release 1.1 (run rel11): line buffers on the west edge, six vote
+Layout of release 1.2 (run rel12g): line buffers on the west edge, six vote
 banks in two rows of three in the middle, the four line stores on the east
 edge, the M6 and M7 straps over the macro rows, and the scan ports spread along
-the south edge under their chains. Release 1.1 is release 1.0's layout with a
-31-cell patch in the column pass. A larger picture of that floorplan is
+the south edge under their chains. Release 1.2 is release 1.0's layout with
+the 31-cell patch of 1.1 in the column pass and the 368-cell patch of 1.2 in
+the peak picker and the column pass. A larger picture of that floorplan is
 `runs/closure4_layout.png` and the cell density `runs/closure4_density.png`.
 
 ## Targets and results
 
-Run rel11 is `make signoff` from a clean clone of commit b5c8869 with an empty
-`build/`, and rel11r is `signoff run --release` on that build. Run eco1 is the
-stage-by-stage build of the same commit on which the extra DRC draws ran.
+Run rel12g is `make signoff` at commit 72482b0 in a build folder that started
+empty in a clean clone of 37e129c and served the runs rel12b to rel12f before
+it (`runs/release12.rst`); make redid every stage whose inputs had changed.
+A clean clone of 72482b0 with an empty `build/` has not yet been run through
+`make signoff`. Figures of the mutants and coverage are those of the 1.2
+copy's RTL, which the ECO configuration judges.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| throughput (`bench_px_per_kcycle`) | at least 4000 | 4000 | b5c8869, rel11 |
-| latency (`bench_max_latency_cycles`) | at most 800 | 560 | b5c8869, rel11 |
-| frame-gap update (`bench_max_update_cycles`) | at most 256 | 195 | b5c8869, rel11 |
+| throughput (`bench_px_per_kcycle`) | at least 4000 | 4000 | 72482b0, rel12g |
+| latency (`bench_max_latency_cycles`) | at most 800 | 560 | 72482b0, rel12g |
+| frame-gap update (`bench_max_update_cycles`) | at most 256 | 195 | 72482b0, rel12g |
 | angle error, clean edge, 6 bins | one bin step (2752 units) | 1474 units (0.0225 degree) | 1190372, model test_angle_sweep |
-| bench runs on RTL and final netlist | all pass | 12 of 12 runs on RTL, 24 of 24 gate-level items (synthesis and final netlist); coverage 99.1% of lines, 96.75% of branches | b5c8869, rel11 |
-| listed bench misses (`make bench-misses`) | none | 3 fail: `first_line_cut`, `double_cut`, `tail_restart` (design review D6, D7, D5) | b5c8869, rel11 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (the other five argued equivalent in `runs/mutants2.rst` and `runs/mutants3.rst`) | b5c8869, rel11 |
-| setup slack, sign-off | at least 0 | +116.2 ps func SS, +4532 ps shift SS | b5c8869, rel11 |
-| hold slack, sign-off | at least 0 | +4.4 ps at FF, +26.9 ps at SS | b5c8869, rel11 |
-| slew, capacitance, fanout | Liberty's limits | none over | b5c8869, rel11 |
-| ECO against release 1.0 (`[frozen]`) | ports, pins, pin order, outline, tree, placement kept | all kept; 31 cells added, 14 replaced gates removed, 0 resized or moved, 85 nets rerouted | b5c8869, rel11 |
-| final netlist against resynthesized RTL (`equiv`) | proved | proved, 7963 of 7963 registers, no undecided point | b5c8869, rel11 |
-| ECO start against release 1.0 (`make check-base`) | same DEF and netlist | equal (sha256 of both) | b5c8869, rel11 |
-| longest scan-port net | at most 60 um (own target) | 49.0 um | b5c8869, rel11 |
-| router violations after detailed routing | none | 0 in the patch stage | b5c8869, rel11 |
-| routing, DRC, LVS | no new class | pass; DRC on 46 of 228 windows a run, and six more draws judged all 37 windows that the patch touched (164 of the 228 windows with the default draw) | b5c8869, rel11 and eco1 |
-| die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | b5c8869, rel11 |
-| utilization at floorplan | 50% | 49.9% | b5c8869, rel11 |
-| M6 and M7 strap track share | at most 25% each | 23.6%, 21.6% | b5c8869, rel11 |
-| static drop per rail, final layout at TT | block share 2.0% | VDD 1.80%, VSS 1.87% (`signoff ir` passes) | b5c8869, rel11 |
-| SLVT share of cells | at most 32% | 13.4% of 51,130 | b5c8869, rel11 |
-| scan chains | at most 400 flip-flops each | 32 chains, longest 251, each flushed | b5c8869, rel11 |
-| no shape above M7 in the GDS | none | pass | b5c8869, rel11 |
-| hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`) | b5c8869, rel11 |
-| abstract against flat timing (`make check-abstract`) | within 1 ps | 874 arcs a corner, 0.00 ps | b5c8869, rel11 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in both runs | b5c8869, rel11 and rel11r |
+| bench runs on RTL and final netlist | all pass | 16 of 16 bench items on the 1.2 copy's RTL, 24 of 24 gate-level items (synthesis and final netlist), with `tail_restart`, `first_line_cut` and `double_cut`; coverage 99.38% of lines, 97.80% of branches | 72482b0, rel12g |
+| listed bench misses (`make bench-misses`) | none | D8 (a beat with both `pi_sof` and `pi_eof`) on the 1.2 copy; the copy's D5 to D7 runs fail on the frozen RTL, as listed | 72482b0, rel12g |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors argued in `runs/mutants2.rst` to `runs/mutants4.rst`) | 72482b0, rel12g |
+| setup slack, sign-off | at least 0 | +116.2 ps func SS, +4529 ps shift SS | 72482b0, rel12g |
+| hold slack, sign-off | at least 0 | +4.4 ps at FF, +27.0 ps at SS | 72482b0, rel12g |
+| slew, capacitance, fanout | Liberty's limits | none over | 72482b0, rel12g |
+| ECO against release 1.1 (`[frozen]`) | ports, pins, pin order, outline, tree, placement kept | all kept; 368 cells added (16 of them flip-flops, named in `except`), 134 replaced gates removed, 0 resized or moved, 806 nets rerouted; goals 9 of 9 | 72482b0, rel12g |
+| final netlist against the 1.2 synthesis (`equiv`) | proved | proved, 7979 of 7979 registers, no undecided point | 72482b0, rel12g |
+| ECO start against release 1.0 and 1.1 (`check-base`, `check-release11`) | same DEF and netlist | equal (sha256 of both), and each miss on its wrong input | 72482b0, rel12g |
+| router violations after detailed routing | none | 0 in the patch stage (second attempt; the first stopped at DRT-1231) | 72482b0, rel12g |
+| routing, DRC, LVS | no new class | pass; DRC on 46 of 228 windows a run (draws over the 67 windows that the patch touched: `runs/release12.rst`) | 72482b0, rel12g |
+| die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | 72482b0, rel12g |
+| static drop, final layout at TT (`signoff ir`) | block share 2.0% | 1.75% | 72482b0, rel12g |
+| scan chains | at most 400 flip-flops each | 32 chains, longest 259, each flushed | 72482b0, rel12g |
+| hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`) | 72482b0, rel12g |
+| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | 72482b0, rel12g |
 
-The block is signed off and released as 1.1 (`doc/release.rst`, with the
-checksums of the GDS, netlist and parasitics); the figures above are that
-release's, from its commit b5c8869. Release 1.1 is a functional ECO on the
-layout of release 1.0 that corrects design review D3 and D4. `signoff/pending`
-is empty.
+Release 1.2 is a functional ECO on the layout of release 1.1 that corrects
+design review D5, D6 and D7 (`doc/release.rst`, with the checksums of the GDS,
+netlist and parasitics). Release 1.1 (commit b5c8869) corrected D3 and D4 on
+release 1.0's layout. `signoff/pending` is empty.
 
-Since b5c8869 the ECO has the form that the requirements set: `rtl/` holds
-release 1.0's RTL again (the lock passes), the fixes are patches in `eco/`
-that make applies to copies under `build/eco/`, and no netlist is committed.
+The ECO has the form that the requirements set: `rtl/` holds release 1.0's
+RTL (the lock passes), the fixes are patches in `eco/` that make applies to
+copies under `build/eco/`, and no netlist is committed.
 
 - `signoff/altona_dsr.toml` signs off the frozen design, release 1.0: its RTL,
-  its bench and its layout (`build/flow/6_base.gds`).
+  its bench and its layout (`build/flow/6_base.gds`); in rel12g it ended
+  SIGNOFF PASS.
 - `eco/release_1.1.patch` (D3, D4) and `eco/release_1.2.patch` (D5, D6, D7)
   change the RTL, the bench and the case generator; `make eco-copies` applies
   them in order to `build/eco/1.1` and `build/eco/1.2`, whose generators write
   their cases, and each copy is synthesized as the base is.
 - `eco/fix_d3_d4.tcl` and `eco/fix_d5_d7.tcl` are the gate-level patches that
-  `scripts/eco_patch.py` derives from the syntheses before and after each RTL
-  patch (generated files; make regenerates them and stops if they differ).
+  `scripts/eco_patch.py` derives (generated files; make regenerates them and
+  stops if they differ): the 1.1 patch from 1.0's and 1.1's syntheses, the 1.2
+  patch from the netlist of 1.1's layout (`scripts/patch_netlist.py`, checked
+  against 1.1's synthesis) and 1.2's synthesis, reusing an old net only where
+  its cone has the new net's structure.
 - `signoff/altona_dsr_eco.toml` signs off the current ECO: the 1.2 copy, its
   synthesis, its `[frozen]` table (start `5_patch11`) and its goals.
 
-Release 1.2 (D5 to D7) is in progress: the 1.2 copy passes `lock`, `design`
-and `bench` (commit b0a3a0a, CI run of that commit), and its mutant draws keep
-1.1's catch rates (run mut12, `runs/mutants4.rst`). In run rel12 (`make signoff` in a
-clean clone of b0a3a0a with an empty `build/`) the frozen design was rebuilt
-and signed off (SIGNOFF PASS, 29 passed), `check-base` and `check-release11`
-passed, and the 1.2 patch stage `5_patch12` failed in detailed routing
-(DRT-1231, a start cell's pin without an access point after 276 new cells
-went in; `runs/release12_frozen.rst`). Release 1.2 has no signed-off layout. D8, a beat with both `pi_sof` and `pi_eof`, is open in the design review
-and a listed miss of the 1.2 copy. `make bench-misses` runs three lists: the
+D8, a beat with both `pi_sof` and `pi_eof`, is open in the design review and
+a listed miss of the 1.2 copy. `make bench-misses` runs three lists: the
 frozen RTL's own misses, the copy's runs on the frozen RTL (which fail there,
 as they should) and the copy's own misses.
 
@@ -91,7 +85,7 @@ as they should) and the copy's own misses.
 |---|---|---|
 | 1.0 | `make base-gds` builds 1.0's layout (`build/flow/6_base.gds`, database `5_eco.odb`); `make check-base` compares its DEF and netlist with 1.0's sums (`eco/base.sha256`); `signoff run signoff/altona_dsr.toml` signs it off | clone a5a840d, `make signoff` |
 | 1.1 | `make check-release11` builds stage `5_patch11` from 1.0's database, the 1.1 copy and `eco/fix_d3_d4.tcl`, and compares its DEF and netlist with the sums of b5c8869's patched database (`eco/release_1.1.sha256`) | clone b5c8869, `make signoff` |
-| 1.2 | `make signoff` builds the base, `5_patch11`, `5_patch12`, fill, GDS and views, signs off the ECO configuration and runs the own checks | not yet released |
+| 1.2 | `make signoff` builds the base, `5_patch11`, `5_patch12`, fill, GDS and views, signs off the ECO configuration and runs the own checks | clone 72482b0, `make signoff` (run rel12g, on a build folder used before; a run from an empty folder is open) |
 
 ## Layout of the repository
 
