@@ -10,7 +10,8 @@ the specification (design review D5, D6 and D7) by a second functional ECO, on
 released. Run rel12g, ``make signoff`` at commit 72482b0, ran the base, the
 1.1 stage with its checksum comparison, the 1.2 stage, the views, the
 sign-off of the ECO configuration, the sign-off of the frozen design and the
-own checks. The ECO configuration ended::
+own checks, and passed all 18 steps (the listed bench miss D8 fails as
+listed). The ECO configuration ended::
 
    SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
 
@@ -152,9 +153,18 @@ Sign-off figures of rel12g beside 1.1's (run rel11):
    * - slew, capacitance, fanout
      - within the limits
      - within the limits
-   * - static drop at TT (sign-off)
-     - 1.75%
-     - 1.75%
+   * - static drop per rail at TT (``make ir-report``)
+     - VDD 1.80%, VSS 1.87%
+     - VDD 1.80%, VSS 1.87% (``signoff ir``: 1.75%)
+   * - M6 and M7 strap share of tracks
+     - 23.6%, 21.6%
+     - 23.6%, 21.6%
+   * - SLVT share of cells
+     - 13.4% (of 51,130 cells)
+     - 13.4% (of 51,364 cells)
+   * - abstract against flat timing (``make check-abstract``)
+     - 874 arcs a corner, 0.00 ps
+     - 874 arcs a corner, 0.00 ps
    * - scan chains
      - 32, longest 251, all flushed
      - 32, longest 259, all flushed

@@ -45,6 +45,13 @@ copy's RTL, which the ECO configuration judges.
 | routing, DRC, LVS | no new class | pass; DRC on 46 of 228 windows a run (draws over the 67 windows that the patch touched: `runs/release12.rst`) | 72482b0, rel12g |
 | die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | 72482b0, rel12g |
 | static drop, final layout at TT (`signoff ir`) | block share 2.0% | 1.75% | 72482b0, rel12g |
+| M6 and M7 strap track share | at most 25% each | 23.6%, 21.6% | 72482b0, rel12g |
+| static drop per rail at TT (`make ir-report`) | block share 2.0% | VDD 1.80%, VSS 1.87% | 72482b0, rel12g |
+| SLVT share of cells | at most 32% | 13.4% of 51,364 | 72482b0, rel12g |
+| longest scan-port net | at most 60 um (own target) | 49.0 um | 72482b0, rel12g |
+| no shape above M7 in the GDS | none | pass | 72482b0, rel12g |
+| abstract against flat timing (`make check-abstract`) | within 1 ps | 874 arcs a corner, 0.00 ps | 72482b0, rel12g |
+| reset X-check (four-state run of the final netlist) | no unknown control output | none | 72482b0, rel12g |
 | scan chains | at most 400 flip-flops each | 32 chains, longest 259, each flushed | 72482b0, rel12g |
 | hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`) | 72482b0, rel12g |
 | sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | 72482b0, rel12g |
