@@ -178,11 +178,19 @@ Sign-off figures of rel12g beside 1.1's (run rel11):
 The paths through the new logic are in ``build/flow/reports/5_patch12_setup.txt``
 and ``5_patch12_hold.txt``, the block's worst paths in ``5_patch12_worst.txt``.
 
+DRC judges 46 of the die's 228 windows in a run. The patch touched 67 windows
+(new cells and the wires of the 811 nets whose routing changed, by
+``scripts/patch_windows.py`` from the start and final DEF). The default draw
+of rel12g judged 14 of them, and nine ``--only drc --seed`` draws on the same
+GDS (34, 18, 1, 13, 28, 17, 4, 11 and 23) judged the rest. All ten passed,
+with no marker beyond the classes that stock blocks show; together they
+judged all 67 touched windows and 184 of the 228 (81% of the die).
+``signoff run --release`` on the build of rel12g (run rel12r) ended
+SIGNOFF PASS, 31 passed.
+
 Open items of 1.2
 ~~~~~~~~~~~~~~~~~
 
-- DRC: see ``runs/release12.rst`` for the draws over the windows that the
-  patch touched.
 - D8 (a beat with both ``pi_sof`` and ``pi_eof``) is open and a listed miss.
 - Frames that join a sequence have no votes in the bench runs, so the score
   and end bins of a shared result are not judged.

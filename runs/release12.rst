@@ -138,3 +138,75 @@ coverage 99.38% of lines and 97.80% of branches; mutants 28 of 30 and 17 of
 20 (survivors 11, 29, 90, 101 and 103, as in run mut12); goals 9 of 9;
 static drop 1.75%; power 121.0 mW; 51,364 placed cells; wire 287,153 um;
 ``drc`` on the default draw: pass, 49,857 markers in 17 stock rules.
+
+rel12r: ``signoff run signoff/altona_dsr_eco.toml --release`` on the build of
+rel12g (own ``--out``, 6 cores, beside the DRC draws) ended::
+
+   SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
+
+rel12rec, ``--record`` on the same build, ran beside it; its state at the end
+of the session is in the run table (``runs/signoff.csv`` is renewed only when
+it has ended).
+
+DRC over the windows that the patch touched
+-------------------------------------------
+
+``scripts/patch_windows.py`` on the start and final DEF of the ``frozen``
+check: the 368 new cells and every wire of the 811 nets whose routing changed
+touch 67 of the die's 228 windows. The default draw of rel12g judged 14 of
+them. The draw of a seed depends on the GDS, so the windows of seeds 1 to 36
+were read from the clips of runs on rel12g's GDS stopped once they had cut
+(``--only drc --seed N``), and the smallest set found that covers the rest
+was run in full on the same GDS, three at a time with 4 cores each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - touched windows judged
+     - result
+     - markers of the stock rules
+   * - default (rel12g)
+     - 14
+     - pass
+     - 49,857
+   * - seed 34
+     - 21
+     - pass
+     - 51,080
+   * - seed 18
+     - 21
+     - pass
+     - 49,153
+   * - seed 1
+     - 17
+     - pass
+     - 53,950
+   * - seed 13
+     - 22
+     - pass
+     - 45,203
+   * - seed 28
+     - 16
+     - pass
+     - 51,599 (15 rules)
+   * - seed 17
+     - 21
+     - pass
+     - 54,585
+   * - seed 4
+     - 20
+     - pass
+     - 52,074
+   * - seed 11
+     - 13
+     - pass
+     - 52,511
+   * - seed 23
+     - 13
+     - pass
+     - 50,559
+
+Together the ten draws judged all 67 touched windows and 184 of the 228
+windows (81% of the die). The other 44 windows, none of which the patch
+touched, were not checked on this release.

@@ -42,7 +42,7 @@ copy's RTL, which the ECO configuration judges.
 | final netlist against the 1.2 synthesis (`equiv`) | proved | proved, 7979 of 7979 registers, no undecided point | 72482b0, rel12g |
 | ECO start against release 1.0 and 1.1 (`check-base`, `check-release11`) | same DEF and netlist | equal (sha256 of both), and each miss on its wrong input | 72482b0, rel12g |
 | router violations after detailed routing | none | 0 in the patch stage (second attempt; the first stopped at DRT-1231) | 72482b0, rel12g |
-| routing, DRC, LVS | no new class | pass; DRC on 46 of 228 windows a run (draws over the 67 windows that the patch touched: `runs/release12.rst`) | 72482b0, rel12g |
+| routing, DRC, LVS | no new class | pass; DRC on 46 of 228 windows a run, and nine `--seed` draws judged all 67 windows that the patch touched (184 of the 228 with the default draw) | 72482b0, rel12g and its draws |
 | die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | 72482b0, rel12g |
 | static drop, final layout at TT (`signoff ir`) | block share 2.0% | 1.75% | 72482b0, rel12g |
 | M6 and M7 strap track share | at most 25% each | 23.6%, 21.6% | 72482b0, rel12g |
@@ -54,7 +54,7 @@ copy's RTL, which the ECO configuration judges.
 | reset X-check (four-state run of the final netlist) | no unknown control output | none | 72482b0, rel12g |
 | scan chains | at most 400 flip-flops each | 32 chains, longest 259, each flushed | 72482b0, rel12g |
 | hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`) | 72482b0, rel12g |
-| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed | 72482b0, rel12g |
+| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in both runs | 72482b0, rel12g and rel12r (`--release`) |
 
 Release 1.2 is a functional ECO on the layout of release 1.1 that corrects
 design review D5, D6 and D7 (`doc/release.rst`, with the checksums of the GDS,
