@@ -144,9 +144,13 @@ rel12g (own ``--out``, 6 cores, beside the DRC draws) ended::
 
    SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
 
-rel12rec, ``--record`` on the same build, ran beside it; its state at the end
-of the session is in the run table (``runs/signoff.csv`` is renewed only when
-it has ended).
+rel12rec, ``--record`` on the same build (own ``--out``, 4 cores), ended
+``SIGNOFF PASS altona_dsr: 30 passed; not applicable: antenna, levels,
+faults, record`` and renewed ``runs/signoff.csv`` with the figures of the
+ECO configuration.
+
+CI (``.ci/run`` in a clean clone of 8716d01 with an empty HOME, beside these
+runs): 11 passed, 0 failed.
 
 DRC over the windows that the patch touched
 -------------------------------------------
