@@ -212,9 +212,9 @@ Later findings
        ``pi_eof``. The last output row of the well-formed frame then starts
        late, or is cut off, and is formed from the bad frame's lines.
      - medium
-     - Fixed in release 1.2 (run rel12g: the run passes on the 1.2 copy's RTL
-       and on its final netlist, which equivalence proves equal to the 1.2
-       synthesis). A ``pi_eof`` that comes before the last output
+     - Fixed in release 1.2 (runs rel12g and rel12h, the clean build of the
+       release: the run passes on the 1.2 copy's RTL and on its final netlist,
+       which equivalence proves equal to the 1.2 synthesis). A ``pi_eof`` that comes before the last output
        row of the frame before has read its stores starts no tail, so the bad
        frame gets no tail rows (specification, section Line stores).
      - ``test=tail_restart`` (ends and cuts on beats of the bad frame's first
@@ -226,8 +226,8 @@ Later findings
        comes about 360 cycles after the ``pi_sof``, where the interface allowed
        256. Pixels and the results of well-formed frames are correct.
      - low
-     - Specified and fixed in release 1.2 (run rel12g: the run passes on the
-       1.2 copy's RTL and final netlist). One sequence runs at a time, since the scan
+     - Specified and fixed in release 1.2 (runs rel12g and rel12h: the run
+       passes on the 1.2 copy's RTL and final netlist). One sequence runs at a time, since the scan
        clears the banks, so a frame that ends while one runs waits for it. The
        specification gives the exact cycle of every result and a bound of 384
        cycles for a frame that waits (section Peak picker). A well-formed frame
@@ -239,8 +239,8 @@ Later findings
        result between them, so the frame number and ``FRAMES`` of every later
        frame, well-formed ones included, fall one behind for each such pair.
      - medium
-     - Fixed in release 1.2 (run rel12g: the run passes on the 1.2 copy's RTL
-       and final netlist). The specification defines sequences that overlap:
+     - Fixed in release 1.2 (runs rel12g and rel12h: the run passes on the 1.2
+       copy's RTL and final netlist). The specification defines sequences that overlap:
        at most one waits, later frames join it and share its result, which
        carries the number of the last of them, and ``FRAMES`` counts them all.
        The peak picker counts the frames that join.

@@ -7,22 +7,27 @@ Release 1.2
 Release 1.2 corrects three input sequences on which release 1.1 differed from
 the specification (design review D5, D6 and D7) by a second functional ECO, on
 1.1's routed layout. Pins, outline, clock tree and every other cell stay as
-released. Run rel12g, ``make signoff`` at commit 72482b0, ran the base, the
-1.1 stage with its checksum comparison, the 1.2 stage, the views, the
-sign-off of the ECO configuration, the sign-off of the frozen design and the
-own checks, and passed all 18 steps (the listed bench miss D8 fails as
-listed). The ECO configuration ended::
+released. Release 1.2 is commit b1d7ba5. From a clean clone of that commit
+with an empty ``build/``, ``make signoff`` (run rel12h, 1 hour 46 minutes)
+built the base, the 1.1 stage with its checksum comparison, the 1.2 stage,
+the views, the sign-off of the ECO configuration, the sign-off of the frozen
+design and the own checks, and passed all 18 steps (the listed bench miss D8
+fails as listed). The ECO configuration ended::
 
    SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
 
-The build folder of rel12g started empty in a clean clone of 37e129c and was
-used by the runs rel12b to rel12f before it (``runs/release12.rst``); make
-rebuilt in each run every stage whose inputs' content had changed, so rel12g
-rebuilt nothing of the base (whose inputs no commit since changed) and reused
-the stage ``5_patch12`` and the views that the same commit's
-``make build/flow/6_final.gds`` and ``make views`` had just written. A clean
-clone of 72482b0 with an empty ``build/`` has not been run through
-``make signoff``.
+and the frozen design's ``SIGNOFF PASS altona_dsr: 29 passed``. On the same
+build, ``signoff run signoff/altona_dsr_eco.toml --release`` (run rel12hr)
+ended SIGNOFF PASS, 31 passed, and ``--record`` (run rel12hrec) SIGNOFF PASS,
+30 passed, writing ``runs/signoff.csv`` again with the same content.
+
+The views were written at commit 72482b0 by run rel12g, ``make signoff`` on a
+build folder that runs rel12b to rel12f had used before
+(``runs/release12.rst``). The commits from 72482b0 to b1d7ba5 change only
+documents and run records. The DEF, netlist, parasitics and views of rel12h
+are byte for byte those of rel12g, and its 98 sign-off figures are the same
+but for run times, so the figures below name rel12g where they were first
+written.
 
 The form of the ECO
 ~~~~~~~~~~~~~~~~~~~
@@ -184,7 +189,9 @@ DRC judges 46 of the die's 228 windows in a run. The patch touched 67 windows
 of rel12g judged 14 of them, and nine ``--only drc --seed`` draws on the same
 GDS (34, 18, 1, 13, 28, 17, 4, 11 and 23) judged the rest. All ten passed,
 with no marker beyond the classes that stock blocks show; together they
-judged all 67 touched windows and 184 of the 228 (81% of the die).
+judged all 67 touched windows and 184 of the 228 (81% of the die). The
+default draw of rel12h, whose DEF is rel12g's, judged the same 46 windows and
+passed; the seed draws were not run again on its GDS.
 ``signoff run --release`` on the build of rel12g (run rel12r) ended
 SIGNOFF PASS, 31 passed.
 
@@ -194,14 +201,13 @@ Open items of 1.2
 - D8 (a beat with both ``pi_sof`` and ``pi_eof``) is open and a listed miss.
 - Frames that join a sequence have no votes in the bench runs, so the score
   and end bins of a shared result are not judged.
-- ``make signoff`` from a clean clone of the release commit with an empty
-  ``build/`` has not been run (see above).
 
 Files of 1.2
 ~~~~~~~~~~~~
 
-Build products of run rel12g; text views committed in ``views/``. SPEF sums
-are taken without the ``*DATE`` line.
+Build products of runs rel12g and rel12h, which gave the same files but for
+the GDS's time stamps; text views committed in ``views/``. SPEF sums are taken
+without the ``*DATE`` line.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +215,9 @@ are taken without the ``*DATE`` line.
    * - file
      - sha256
    * - ``build/flow/6_final.gds``
-     - ``e7a3c438f545cae5593940a0a76a6ef956933e1b935e39714c107d1ddc234582``
-       (changes with every build, in the time stamps of its structures)
+     - ``7d0447ecb35332373855eef032b3261c32a3d19a14992aa93af820e390178945``
+       (rel12h; rel12g's was ``e7a3c438...``: it changes with every build, in
+       the time stamps of its structures)
    * - ``build/flow/6_final.def``
      - ``22efb3522883a2af1d04b419216a3ad9f091c8056a6c3721f2bc232983dc3ecd``
    * - ``build/views/altona_dsr.v``

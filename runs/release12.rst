@@ -1,4 +1,4 @@
-Runs rel12b to rel12g: the 1.2 patch stage on the rebuilt 1.1 layout
+Runs rel12b to rel12h: the 1.2 patch stage on the rebuilt 1.1 layout
 =====================================================================
 
 All runs used one build folder, which started empty in a clean clone of commit
@@ -214,3 +214,44 @@ was run in full on the same GDS, three at a time with 4 cores each:
 Together the ten draws judged all 67 touched windows and 184 of the 228
 windows (81% of the die). The other 44 windows, none of which the patch
 touched, were not checked on this release.
+
+rel12h (b1d7ba5): the clean build of release 1.2
+------------------------------------------------
+
+``make signoff`` in a clean clone of b1d7ba5 whose ``build/`` started empty
+(8 threads a stage, the frozen sign-off on 4 cores beside the stages, the ECO
+sign-off on 10), 00:10 to 01:56 UTC, 1 hour 46 minutes. All 18 steps passed:
+``base-gds``, ``check-base``, ``check-release11``, ``gds``, ``test-base``,
+``test-release11``, ``views``, the ECO sign-off, the frozen sign-off,
+``check-targets``, ``check-layers``, ``scan-flush``, ``reset-xcheck``,
+``vt-mix``, ``check-abstract``, ``test-abstract``, ``ir-report`` and
+``pictures``; ``bench-misses`` showed the listed misses failing as listed
+(D8 on the 1.2 copy). The two verdicts::
+
+   SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS altona_dsr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+As in rel12g, the first attempt of stage ``5_patch12`` stopped at DRT-1231 on
+``u_result_bus/out_data[38]`` and the second routed with 0 violations.
+
+Against rel12g (sha256; SPEF without its ``*DATE`` line): ``6_final.def``,
+the final netlist, the SPEF of the three corners, the LEF, the three Liberty
+views and both SDC files are byte for byte equal, and the six views equal the
+committed ones (``rebuilt`` 6 of 6). The 98 figures of ``report.json`` are
+equal but for ``rtl_simulation_s`` (a run time). The GDS differs only in its
+time stamps (``7d0447ec...``). The default DRC draw judged the same 46
+windows, 14 of them touched by the patch, as rel12g's; 49,857 markers in the
+stock rules, pass. Own checks: drop VDD 1.80% and VSS 1.87%, M6 and M7 strap
+share 23.6% and 21.6%, SLVT 13.4% of 51,364 cells, 32 chains (longest 259)
+flushed, no unknown control output after reset, abstract check 874 arcs a
+corner at 0.00 ps, longest scan-port net 49.0 um.
+
+rel12hr: ``signoff run signoff/altona_dsr_eco.toml --release`` on the build
+of rel12h (own ``--out``, 8 cores) ended::
+
+   SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
+
+rel12hrec, ``--record`` on the same build (own ``--out``, 6 cores, beside
+rel12hr), ended ``SIGNOFF PASS altona_dsr: 30 passed; not applicable:
+antenna, levels, faults, record`` and wrote ``runs/signoff.csv`` again with
+the same content.

@@ -157,6 +157,17 @@ Runs
      - 0; DRC and LVS pass; nine ``--seed`` draws over the 67 touched windows
      - 51,364 cells; 368 added, 134 removed
      - release12.rst
+   * - rel12h, rel12hr, rel12hrec
+     - b1d7ba5
+     - ``make signoff`` in a clean clone with an empty ``build/``, then
+       ``--release`` and ``--record``
+     - +0.116 (SS)
+     - 0
+     - +0.0044 (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - 51,364 cells; DEF, netlist, parasitics and views byte for byte rel12g's
+     - release12.rst
 
 Function runs (``signoff run --only``):
 

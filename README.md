@@ -9,7 +9,7 @@ M9 removed (seven metals) at 1.0 GHz, with twelve 128x64 register-file macros.
 
 ![routed layout](runs/release12_small.png)
 
-Layout of release 1.2 (run rel12g): line buffers on the west edge, six vote
+Layout of release 1.2 (run rel12g; rel12h drew the same layout): line buffers on the west edge, six vote
 banks in two rows of three in the middle, the four line stores on the east
 edge, the M6 and M7 straps over the macro rows, and the scan ports spread along
 the south edge under their chains. Release 1.2 is release 1.0's layout with
@@ -19,42 +19,45 @@ the peak picker and the column pass. A larger picture of that floorplan is
 
 ## Targets and results
 
-Run rel12g is `make signoff` at commit 72482b0 in a build folder that started
-empty in a clean clone of 37e129c and served the runs rel12b to rel12f before
-it (`runs/release12.rst`); make redid every stage whose inputs had changed.
-A clean clone of 72482b0 with an empty `build/` has not yet been run through
-`make signoff`. Figures of the mutants and coverage are those of the 1.2
-copy's RTL, which the ECO configuration judges.
+Run rel12h is `make signoff` in a clean clone of commit b1d7ba5 with an empty
+`build/`: it built the base, the 1.1 and 1.2 stages, the views, both sign-offs
+and the own checks, and passed all 18 steps in 1 hour 46 minutes. Its DEF,
+netlist, parasitics and views are byte for byte those of run rel12g (`make
+signoff` at 72482b0 on a build folder used before), and its sign-off figures
+are the same but for run times; the commits between them change only
+documents and run records. Figures of the
+mutants and coverage are those of the 1.2 copy's RTL, which the ECO
+configuration judges.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| throughput (`bench_px_per_kcycle`) | at least 4000 | 4000 | 72482b0, rel12g |
-| latency (`bench_max_latency_cycles`) | at most 800 | 560 | 72482b0, rel12g |
-| frame-gap update (`bench_max_update_cycles`) | at most 256 | 195 | 72482b0, rel12g |
+| throughput (`bench_px_per_kcycle`) | at least 4000 | 4000 | b1d7ba5, rel12h |
+| latency (`bench_max_latency_cycles`) | at most 800 | 560 | b1d7ba5, rel12h |
+| frame-gap update (`bench_max_update_cycles`) | at most 256 | 195 | b1d7ba5, rel12h |
 | angle error, clean edge, 6 bins | one bin step (2752 units) | 1474 units (0.0225 degree) | 1190372, model test_angle_sweep |
-| bench runs on RTL and final netlist | all pass | 16 of 16 bench items on the 1.2 copy's RTL, 24 of 24 gate-level items (synthesis and final netlist), with `tail_restart`, `first_line_cut` and `double_cut`; coverage 99.38% of lines, 97.80% of branches | 72482b0, rel12g |
-| listed bench misses (`make bench-misses`) | none | D8 (a beat with both `pi_sof` and `pi_eof`) on the 1.2 copy; the copy's D5 to D7 runs fail on the frozen RTL, as listed | 72482b0, rel12g |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors argued in `runs/mutants2.rst` to `runs/mutants4.rst`) | 72482b0, rel12g |
-| setup slack, sign-off | at least 0 | +116.2 ps func SS, +4529 ps shift SS | 72482b0, rel12g |
-| hold slack, sign-off | at least 0 | +4.4 ps at FF, +27.0 ps at SS | 72482b0, rel12g |
-| slew, capacitance, fanout | Liberty's limits | none over | 72482b0, rel12g |
-| ECO against release 1.1 (`[frozen]`) | ports, pins, pin order, outline, tree, placement kept | all kept; 368 cells added (16 of them flip-flops, named in `except`), 134 replaced gates removed, 0 resized or moved, 806 nets rerouted; goals 9 of 9 | 72482b0, rel12g |
-| final netlist against the 1.2 synthesis (`equiv`) | proved | proved, 7979 of 7979 registers, no undecided point | 72482b0, rel12g |
-| ECO start against release 1.0 and 1.1 (`check-base`, `check-release11`) | same DEF and netlist | equal (sha256 of both), and each miss on its wrong input | 72482b0, rel12g |
-| router violations after detailed routing | none | 0 in the patch stage (second attempt; the first stopped at DRT-1231) | 72482b0, rel12g |
-| routing, DRC, LVS | no new class | pass; DRC on 46 of 228 windows a run, and nine `--seed` draws judged all 67 windows that the patch touched (184 of the 228 with the default draw) | 72482b0, rel12g and its draws |
-| die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | 72482b0, rel12g |
-| static drop, final layout at TT (`signoff ir`) | block share 2.0% | 1.75% | 72482b0, rel12g |
-| M6 and M7 strap track share | at most 25% each | 23.6%, 21.6% | 72482b0, rel12g |
-| static drop per rail at TT (`make ir-report`) | block share 2.0% | VDD 1.80%, VSS 1.87% | 72482b0, rel12g |
-| SLVT share of cells | at most 32% | 13.4% of 51,364 | 72482b0, rel12g |
-| longest scan-port net | at most 60 um (own target) | 49.0 um | 72482b0, rel12g |
-| no shape above M7 in the GDS | none | pass | 72482b0, rel12g |
-| abstract against flat timing (`make check-abstract`) | within 1 ps | 874 arcs a corner, 0.00 ps | 72482b0, rel12g |
-| reset X-check (four-state run of the final netlist) | no unknown control output | none | 72482b0, rel12g |
-| scan chains | at most 400 flip-flops each | 32 chains, longest 259, each flushed | 72482b0, rel12g |
-| hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`) | 72482b0, rel12g |
-| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in both runs | 72482b0, rel12g and rel12r (`--release`) |
+| bench runs on RTL and final netlist | all pass | 16 of 16 bench items on the 1.2 copy's RTL, 24 of 24 gate-level items (synthesis and final netlist), with `tail_restart`, `first_line_cut` and `double_cut`; coverage 99.38% of lines, 97.80% of branches | b1d7ba5, rel12h |
+| listed bench misses (`make bench-misses`) | none | D8 (a beat with both `pi_sof` and `pi_eof`) on the 1.2 copy; the copy's D5 to D7 runs fail on the frozen RTL, as listed | b1d7ba5, rel12h |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors argued in `runs/mutants2.rst` to `runs/mutants4.rst`) | b1d7ba5, rel12h |
+| setup slack, sign-off | at least 0 | +116.2 ps func SS, +4529 ps shift SS | b1d7ba5, rel12h |
+| hold slack, sign-off | at least 0 | +4.4 ps at FF, +27.0 ps at SS | b1d7ba5, rel12h |
+| slew, capacitance, fanout | Liberty's limits | none over | b1d7ba5, rel12h |
+| ECO against release 1.1 (`[frozen]`) | ports, pins, pin order, outline, tree, placement kept | all kept; 368 cells added (16 of them flip-flops, named in `except`), 134 replaced gates removed, 0 resized or moved, 806 nets rerouted; goals 9 of 9 | b1d7ba5, rel12h |
+| final netlist against the 1.2 synthesis (`equiv`) | proved | proved, 7979 of 7979 registers, no undecided point | b1d7ba5, rel12h |
+| ECO start against release 1.0 and 1.1 (`check-base`, `check-release11`) | same DEF and netlist | equal (sha256 of both), and each miss on its wrong input | b1d7ba5, rel12h |
+| router violations after detailed routing | none | 0 in the patch stage (second attempt; the first stopped at DRT-1231) | b1d7ba5, rel12h |
+| routing, DRC, LVS | no new class | pass; DRC on 46 of 228 windows a run (rel12h's default draw judged the same 14 touched windows as rel12g's), and nine `--seed` draws on rel12g's GDS, whose layout is rel12h's, judged the other 53 that the patch touched (184 of the 228 with the default draw) | b1d7ba5, rel12h; 72482b0, rel12g's draws |
+| die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | b1d7ba5, rel12h |
+| static drop, final layout at TT (`signoff ir`) | block share 2.0% | 1.75% | b1d7ba5, rel12h |
+| M6 and M7 strap track share | at most 25% each | 23.6%, 21.6% | b1d7ba5, rel12h |
+| static drop per rail at TT (`make ir-report`) | block share 2.0% | VDD 1.80%, VSS 1.87% | b1d7ba5, rel12h |
+| SLVT share of cells | at most 32% | 13.4% of 51,364 | b1d7ba5, rel12h |
+| longest scan-port net | at most 60 um (own target) | 49.0 um | b1d7ba5, rel12h |
+| no shape above M7 in the GDS | none | pass | b1d7ba5, rel12h |
+| abstract against flat timing (`make check-abstract`) | within 1 ps | 874 arcs a corner, 0.00 ps | b1d7ba5, rel12h |
+| reset X-check (four-state run of the final netlist) | no unknown control output | none | b1d7ba5, rel12h |
+| scan chains | at most 400 flip-flops each | 32 chains, longest 259, each flushed | b1d7ba5, rel12h |
+| hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`) | b1d7ba5, rel12h |
+| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in both runs | b1d7ba5, rel12h and rel12hr (`--release`) |
 
 Release 1.2 is a functional ECO on the layout of release 1.1 that corrects
 design review D5, D6 and D7 (`doc/release.rst`, with the checksums of the GDS,
@@ -66,7 +69,7 @@ RTL (the lock passes), the fixes are patches in `eco/` that make applies to
 copies under `build/eco/`, and no netlist is committed.
 
 - `signoff/altona_dsr.toml` signs off the frozen design, release 1.0: its RTL,
-  its bench and its layout (`build/flow/6_base.gds`); in rel12g it ended
+  its bench and its layout (`build/flow/6_base.gds`); in rel12h it ended
   SIGNOFF PASS.
 - `eco/release_1.1.patch` (D3, D4) and `eco/release_1.2.patch` (D5, D6, D7)
   change the RTL, the bench and the case generator; `make eco-copies` applies
@@ -92,7 +95,7 @@ as they should) and the copy's own misses.
 |---|---|---|
 | 1.0 | `make base-gds` builds 1.0's layout (`build/flow/6_base.gds`, database `5_eco.odb`); `make check-base` compares its DEF and netlist with 1.0's sums (`eco/base.sha256`); `signoff run signoff/altona_dsr.toml` signs it off | clone a5a840d, `make signoff` |
 | 1.1 | `make check-release11` builds stage `5_patch11` from 1.0's database, the 1.1 copy and `eco/fix_d3_d4.tcl`, and compares its DEF and netlist with the sums of b5c8869's patched database (`eco/release_1.1.sha256`) | clone b5c8869, `make signoff` |
-| 1.2 | `make signoff` builds the base, `5_patch11`, `5_patch12`, fill, GDS and views, signs off the ECO configuration and runs the own checks | clone 72482b0, `make signoff` (run rel12g, on a build folder used before; a run from an empty folder is open) |
+| 1.2 | `make signoff` builds the base, `5_patch11`, `5_patch12`, fill, GDS and views, signs off the ECO configuration and runs the own checks | clone b1d7ba5, `make signoff` (run rel12h, empty `build/`) |
 
 ## Layout of the repository
 
