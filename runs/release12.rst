@@ -255,3 +255,7 @@ rel12hrec, ``--record`` on the same build (own ``--out``, 6 cores, beside
 rel12hr), ended ``SIGNOFF PASS altona_dsr: 30 passed; not applicable:
 antenna, levels, faults, record`` and wrote ``runs/signoff.csv`` again with
 the same content.
+
+CI (``.ci/run`` in a clean clone of 39412a9 with an empty HOME and a PATH of
+the system's folders only, whose ``python3`` is the distribution's and takes
+pytest from its packages): 11 passed, 0 failed, 9 minutes 47 seconds.
