@@ -82,6 +82,36 @@ Only the default draw is a bar of the sign-off. Of the seed-1 survivors, 96
 unit's ``line_start``) are the two that the record Mutants after the D3 and D4
 fix gives for that draw on release 1.1 (there numbered 96 and 100): they change
 only frames of fewer than four lines or lines that start off the 256-beat
-count, which are bad frames. 3, 10, 16 and 18 are in the data path and the
-lanes' clock gate and were not analysed in this run; they are listed here as
-survivors without an argument.
+count, which are bad frames. 3, 16 and 18 are in the data path and were not
+analysed; they are listed here as survivors without an argument and without
+a better test.
+
+Run mut12s1h (``--only mutants --seed 1`` on the build of rel12h, commit
+b1d7ba5, 12 cores, 99 s) drew the same mutants and left the same six
+survivors: 3, 10, 16, 18, 96 and 99 (26 of 30 and 18 of 20).
+
+Mutant 10 holds ``test_en`` at 1 on the clock gate of lane 1's window maxima
+(``u_cg_maxima`` in ``dsr_lane``), so that their clock runs on every cycle,
+not only while ``scan_start`` or ``scan_busy`` is high. Read from the copy's
+``dsr_lane.sv``, the registers on that clock are ``scan_count``, ``best_h``,
+``best_v``, ``idx_h``, ``idx_v`` and ``score``:
+
+- ``scan_count`` counts on in the extra cycles. It is read only through
+  ``scanning`` (``scan_busy`` and not bit 7), through ``scan_count ==
+  SCAN_END`` together with ``scan_busy``, and by ``s_addr`` only while
+  ``scanning``; ``scan_start``, which comes only while ``scan_busy`` is low
+  (an assertion of the lane), loads it with 0 before ``scan_busy`` rises.
+- ``best_*`` and ``idx_*`` load only with ``scan_start`` or with ``m_valid``.
+  ``m_valid`` is ``scanning`` delayed by five stages (``s_scan``, ``r_scan``,
+  ``w_scan`` with ``w_valid``, ``k_valid``, ``m_valid``), so it is last high
+  at ``scan_count`` 132, while ``scan_busy`` still holds (it falls after 133).
+- ``score`` loads only with ``scan_busy``.
+
+So the extra edges change no register that is read before ``scan_start``
+loads it again. The mutant is argued equivalent; it changes power only, which
+the bench does not judge, and no bench run can catch it. The five-stage delay
+holds although ``s_scan``, ``r_scan`` and ``w_scan`` are on the bank's gated
+clock: its enable (``bank_busy``) holds ``scanning``, ``s_valid``,
+``r_valid`` and ``w_valid``, and ``s_valid`` is ``scanning`` a cycle later,
+so the bank clock runs on every edge that moves the scan through those
+stages.
