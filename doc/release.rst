@@ -29,6 +29,14 @@ are byte for byte those of rel12g, and its 98 sign-off figures are the same
 but for run times, so the figures below name rel12g where they were first
 written.
 
+After the release, commit 600f3db adds three boundary cases of the data path
+to the 1.2 patch's bench (an edge below row 256, a frame of 600 lines, and
+manual angles at which bit 8 of a pixel's column step decides a carry), which
+catch the seed-1 mutants 3, 16 and 18. The RTL, the layout and the views do
+not change (``make gds views`` rebuilt nothing), and the ECO configuration's
+sign-off on that commit (run rel12i) ended SIGNOFF PASS, 31 passed, with the
+figures of rel12h.
+
 The form of the ECO
 ~~~~~~~~~~~~~~~~~~~
 

@@ -82,13 +82,50 @@ Only the default draw is a bar of the sign-off. Of the seed-1 survivors, 96
 unit's ``line_start``) are the two that the record Mutants after the D3 and D4
 fix gives for that draw on release 1.1 (there numbered 96 and 100): they change
 only frames of fewer than four lines or lines that start off the 256-beat
-count, which are bad frames. 3, 16 and 18 are in the data path and were not
-analysed; they are listed here as survivors without an argument and without
-a better test.
+count, which are bad frames.
 
 Run mut12s1h (``--only mutants --seed 1`` on the build of rel12h, commit
 b1d7ba5, 12 cores, 99 s) drew the same mutants and left the same six
 survivors: 3, 10, 16, 18, 96 and 99 (26 of 30 and 18 of 20).
+
+Better tests for 3, 16 and 18
+-----------------------------
+
+The three are in the data path, and each needs a frame that the 1.2 bench
+did not have. From commit 600f3db the 1.2 patch adds one case for each to
+runs that already exist (the bench keeps its twelve runs):
+
+- Mutant 16 holds bit 8 of ``sel_base_less_h`` at 0: the row before an H
+  edge pixel's centre row, which the position takes when the pixel's sub-row
+  bits point above the centre. Bit 8 of a row is set only from row 256 on,
+  and every frame of the bench had at most 32 lines. The run ``blank`` ends
+  with a street edge at row 258.4 (angle 0.1 degree) in a frame of 264 lines,
+  with the windows placed on it by a reseed, twice.
+- Mutant 18 holds bit 4 (the sign) of lane 1's ``av_whole`` at 0 in the V
+  position. A lane's V distance starts at ``AV_FIRST`` on the frame's first
+  row and passes zero at row 512; lane 1's bin angle is negative, so its
+  whole part starts at 9 and is negative only in frames of more than 512
+  lines. The run ``hazards`` (hazards and lanes) ends
+  with a frame of 600 lines crossed by a V line at lane 1's bin angle, its
+  windows placed as in ``lanes``.
+- Mutant 3 holds one bit of a pixel's column step at 0 in the carry of the
+  column pass's stage 2 (``pixel_step`` bit 42, which the mutant list gives
+  as bit 8 of the add's 24-bit operand; with the array flattened from
+  element 0 that is pixel 1's step). The carry then differs
+  only where the low 24 bits of a beat's offset and the step pass 2^24 by
+  less than 256. The generator searches the manual angles for those at which
+  this happens in some beat with bit 8 of the step set, for pixels 1, 2 and
+  3, and takes the one nearest 0 of each sign (-410, 2542, -615, 465, -1135
+  and 877); the run ``settings`` ends with two frames at each, rows of levels
+  10 and 250 in turn, so that an offset 1/256 of a row off changes the output.
+  Levels 30 and 220 and noise frames were tried first: there the model gave
+  no or one changed pixel, and the mutant survived.
+
+Run mut12s1i (``--only mutants --seed 1`` on commit 600f3db, 14 cores,
+104 s) caught 3 (run ``settings``), 16 (``blank``) and 18 (``hazards``):
+29 of 30 (10 left) and 18 of 20 (96, 99 left). The default draw is unchanged
+(run rel12i below). The new cases passed on the RTL and on both netlists
+(rel12i: ``bench`` 16 of 16, ``gatesim`` 24 of 24).
 
 Mutant 10 holds ``test_en`` at 1 on the clock gate of lane 1's window maxima
 (``u_cg_maxima`` in ``dsr_lane``), so that their clock runs on every cycle,

@@ -1,4 +1,4 @@
-Runs rel12b to rel12h: the 1.2 patch stage on the rebuilt 1.1 layout
+Runs rel12b to rel12i: the 1.2 patch stage on the rebuilt 1.1 layout
 =====================================================================
 
 All runs used one build folder, which started empty in a clean clone of commit
@@ -259,3 +259,22 @@ the same content.
 CI (``.ci/run`` in a clean clone of 39412a9 with an empty HOME and a PATH of
 the system's folders only, whose ``python3`` is the distribution's and takes
 pytest from its packages): 11 passed, 0 failed, 9 minutes 47 seconds.
+
+rel12i (600f3db): the 1.2 copy's bench with three more boundary cases
+----------------------------------------------------------------------
+
+Commit 600f3db adds three cases to the runs ``blank``, ``hazards`` and
+``settings`` of the 1.2 patch (record Mutants on the release 1.2 copy,
+section Better tests for 3, 16 and 18); the RTL does not change. The
+checkout of rel12h was moved to 600f3db: ``make eco-copies`` wrote the copy
+again, and ``make gds views`` then rebuilt nothing (4 s), since no input of a
+stage changed. ``signoff run signoff/altona_dsr_eco.toml`` on that build (own
+``--out``, 14 cores) ended::
+
+   SIGNOFF PASS altona_dsr: 31 passed; not applicable: antenna, levels, faults
+
+``bench`` 16 of 16, ``gatesim`` 24 of 24 (the new cases on the synthesis and
+the final netlist), ``coverage`` and ``mutants`` (default draw) as in rel12h:
+lines 99.38%, branches 97.80%, 28 of 30 and 17 of 20. Its 98 figures equal
+rel12h's but for ``rtl_simulation_s``. The seed-1 draw on the same commit
+(run mut12s1i) caught 29 of 30 and 18 of 20.

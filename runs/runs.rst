@@ -168,6 +168,18 @@ Runs
      - 0; DRC and LVS pass
      - 51,364 cells; DEF, netlist, parasitics and views byte for byte rel12g's
      - release12.rst
+   * - rel12i
+     - 600f3db
+     - ``signoff run signoff/altona_dsr_eco.toml`` on the build of rel12h
+       (``make gds views`` rebuilt nothing), with the 1.2 copy's new bench
+       cases
+     - +0.116 (SS)
+     - 0
+     - +0.0044 (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - SIGNOFF PASS, 31 passed; figures those of rel12h but for run times
+     - release12.rst
 
 Function runs (``signoff run --only``):
 
@@ -219,6 +231,17 @@ Function runs (``signoff run --only``):
        then ``--seed 1``
      - 28 of 30 and 17 of 20 mutants (as 1.1), lines 99.38%, branches 97.80%;
        the seed-1 draw 26 of 30 and 18 of 20
+     - mutants4.rst
+   * - mut12s1h
+     - b1d7ba5
+     - mutants of the ECO configuration, ``--seed 1``, on the build of rel12h
+     - 26 of 30 and 18 of 20 (survivors 3, 10, 16, 18, 96, 99, as mut12s1)
+     - mutants4.rst
+   * - mut12s1i
+     - 600f3db
+     - mutants of the ECO configuration, ``--seed 1``, with the three new
+       boundary cases of the 1.2 copy's bench
+     - 29 of 30 and 18 of 20 (survivors 10, 96, 99; 3, 16 and 18 caught)
      - mutants4.rst
    * - rel12
      - b0a3a0a

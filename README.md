@@ -35,9 +35,9 @@ configuration judges.
 | latency (`bench_max_latency_cycles`) | at most 800 | 560 | b1d7ba5, rel12h |
 | frame-gap update (`bench_max_update_cycles`) | at most 256 | 195 | b1d7ba5, rel12h |
 | angle error, clean edge, 6 bins | one bin step (2752 units) | 1474 units (0.0225 degree) | 1190372, model test_angle_sweep |
-| bench runs on RTL and final netlist | all pass | 16 of 16 bench items on the 1.2 copy's RTL, 24 of 24 gate-level items (synthesis and final netlist), with `tail_restart`, `first_line_cut` and `double_cut`; coverage 99.38% of lines, 97.80% of branches | b1d7ba5, rel12h |
+| bench runs on RTL and final netlist | all pass | 16 of 16 bench items on the 1.2 copy's RTL, 24 of 24 gate-level items (synthesis and final netlist), with `tail_restart`, `first_line_cut` and `double_cut`; coverage 99.38% of lines, 97.80% of branches; the same with the three boundary cases that 600f3db adds to the copy's bench | b1d7ba5, rel12h; 600f3db, rel12i |
 | listed bench misses (`make bench-misses`) | none | D8 (a beat with both `pi_sof` and `pi_eof`) on the 1.2 copy; the copy's D5 to D7 runs fail on the frozen RTL, as listed | b1d7ba5, rel12h |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors argued in `runs/mutants2.rst` to `runs/mutants4.rst`) | b1d7ba5, rel12h |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (survivors argued in `runs/mutants2.rst` to `runs/mutants4.rst`); the seed-1 draw, no bar, 29 of 30 and 18 of 20 after better tests for 3, 16 and 18 | b1d7ba5, rel12h; 600f3db, rel12i and mut12s1i |
 | setup slack, sign-off | at least 0 | +116.2 ps func SS, +4529 ps shift SS | b1d7ba5, rel12h |
 | hold slack, sign-off | at least 0 | +4.4 ps at FF, +27.0 ps at SS | b1d7ba5, rel12h |
 | slew, capacitance, fanout | Liberty's limits | none over | b1d7ba5, rel12h |
