@@ -278,3 +278,7 @@ the final netlist), ``coverage`` and ``mutants`` (default draw) as in rel12h:
 lines 99.38%, branches 97.80%, 28 of 30 and 17 of 20. Its 98 figures equal
 rel12h's but for ``rtl_simulation_s``. The seed-1 draw on the same commit
 (run mut12s1i) caught 29 of 30 and 18 of 20.
+
+CI of a02cd74 (clean clone, empty HOME, the system PATH only): 11 passed,
+0 failed, 13 minutes 14 seconds; the 1.2 copy's bench with the new cases
+among them (``eco-function``).
