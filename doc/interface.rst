@@ -6,6 +6,11 @@ pixel streams, the results, the register port and its registers, the test
 ports, and the outcome wherever two requests meet on one address or resource.
 The function behind them is in the specification.
 
+Two products have these ports: release 1.2 (``N_BINS`` = 6) and the eight-bin
+derivative (altona_dsr8, ``N_BINS`` = 8). They differ at the ports in the ``ID``
+register, in the result times and in the frame ends of a beat that carries both
+``pi_sof`` and ``pi_eof``.
+
 Ports
 -----
 
@@ -166,14 +171,33 @@ but ``po_valid`` never stays high for more than 1,024 lines of a frame.
 Results
 -------
 
-``res_valid`` is high for one cycle at the end of each frame-gap sequence. For
-a frame that ends while no sequence runs it comes 195 cycles after the frame's
-last beat, or after the ``pi_sof`` beat that cuts it, is taken. A frame that
-ends while a sequence runs waits for it and gets ``res_valid`` at most 384
-cycles after its end, and frames that end while one sequence runs and another
-waits share one result (specification, section Peak picker). The ``res_*`` fields
-change only in that cycle and hold until the next ``res_valid``. After a core
-reset all ``res_*`` outputs are 0 until the first ``res_valid``.
+``res_valid`` is high for one cycle at the end of each frame-gap sequence. A
+frame ends when its last beat, or the ``pi_sof`` beat that cuts it, is taken. A
+frame that ends while no sequence runs gets ``res_valid`` a fixed number of
+cycles after its end. A frame that ends while a sequence runs waits for it and
+gets ``res_valid`` a fixed number of cycles after that of the running sequence,
+and frames that end while one sequence runs and another waits share one result
+(specification, section Peak picker).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``res_valid``
+     - release 1.2
+     - the eight-bin derivative (altona_dsr8)
+   * - after the end of a frame with no running sequence
+     - 195 cycles
+     - 197 cycles
+   * - of a waiting frame, after the ``res_valid`` of the running sequence
+     - 189 cycles
+     - 191 cycles
+   * - latest, after the end of any frame
+     - 384 cycles
+     - 388 cycles
+
+The ``res_*`` fields change only in that cycle and hold until the next
+``res_valid``. After a core reset all ``res_*`` outputs are 0 until the first
+``res_valid``.
 
 Registers
 ---------
@@ -196,7 +220,8 @@ their values through a register reset and are cleared by a core reset.
      - ``ID``
      - RO
      - [31:8] 0x445352, [7:0] ``N_BINS``
-     - 0x44535206
+     - 0x44535206 in release 1.2, 0x44535208 in the eight-bin derivative
+       (altona_dsr8)
      - block identifier
    * - 0x04
      - ``CTRL``
@@ -351,6 +376,14 @@ Requests that meet
      - never in the same line on one store
    * - a marker error
      - the frame is bad; the next well-formed frame is correct
+   * - ``pi_sof`` and ``pi_eof`` on one beat inside a frame
+     - in the eight-bin derivative (altona_dsr8) two frames end in that cycle,
+       first the cut frame and then the one-beat frame, and ``FRAMES`` counts
+       both. In release 1.2 one frame end is seen, the two frames share one
+       result and ``FRAMES`` counts one (design review, D8, open in the 1.x
+       line)
+   * - ``pi_sof`` and ``pi_eof`` on one beat after a frame gap
+     - one one-beat frame with one end, in both products
    * - core reset alone in mid-traffic
      - see the specification; the register port keeps working
    * - register reset alone in mid-traffic

@@ -71,7 +71,7 @@ Units
      - ``dsr_lane`` (``N_BINS`` copies)
      - distance of each vote for one angle bin, window match, merge, bank
        read-modify-write with forwarding, scan with per-window maxima
-     - VB0 to VB5
+     - VB0 to VB(N_BINS-1)
    * - peak picker
      - ``dsr_peak``
      - frame-gap sequence, best bin, interpolation, acceptance, offsets, window
@@ -96,9 +96,27 @@ Units
      - the memory macro and the integrated clock gate of the kit
      - none
 
-The top level ``altona_dsr`` has the parameter ``N_BINS`` (6 to 8, default 6, see
-Sizing).
-Every setting, result and figure below is given for a general ``N_BINS``.
+The top level ``altona_dsr`` has the parameter ``N_BINS`` (6 to 8), which sets the
+angle bins, the vote lanes and their banks. Two products are built from the same
+source, with the same ports and register map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - sign-off level
+     - ``N_BINS`` (default of the top level)
+   * - release 1.2
+     - ``altona_dsr``
+     - 6
+   * - the eight-bin derivative (altona_dsr8)
+     - ``altona_dsr8``
+     - 8
+
+The derivative has the function of release 1.2 with one change, the frame ends
+of a beat that carries both ``pi_sof`` and ``pi_eof`` (section Peak picker).
+The formulas below hold for a general ``N_BINS``, and every figure that depends
+on it is given for both products.
 
 Angles and units
 ----------------
@@ -121,7 +139,44 @@ Bin ``k`` (``k = 0 .. N_BINS-1``) sits at
    theta_k = -6881 + floor((27524 * k + (N_BINS - 1)) / (2 * (N_BINS - 1)))
 
 that is -0.105 degree plus ``k`` steps of 0.21/(N_BINS-1) degree, rounded to the
-nearest unit. For 8 bins the step is exactly 1966 units (0.030 degree).
+nearest unit. The bins are, in units with degrees in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - release 1.2
+     - the eight-bin derivative (altona_dsr8)
+   * - 0
+     - -6881 (-0.105)
+     - -6881 (-0.105)
+   * - 1
+     - -4129 (-0.063)
+     - -4915 (-0.075)
+   * - 2
+     - -1376 (-0.021)
+     - -2949 (-0.045)
+   * - 3
+     - 1376 (0.021)
+     - -983 (-0.015)
+   * - 4
+     - 4129 (0.063)
+     - 983 (0.015)
+   * - 5
+     - 6881 (0.105)
+     - 2949 (0.045)
+   * - 6
+     - (no bin)
+     - 4915 (0.075)
+   * - 7
+     - (no bin)
+     - 6881 (0.105)
+   * - step
+     - 2752 or 2753 (0.042)
+     - 1966 (0.030)
+
+With eight bins the step is exactly 1966 units. With six, 27524/10 is not a
+whole number, and the steps alternate between 2752 and 2753 units.
 
 The deskew rotates about the pivot pixel (512, 512) of the frame. The lane
 distances use the same pivot, so the reported offsets are positions in the
@@ -177,7 +232,8 @@ Without the fine position and the rule above, positions in half pixels left
 neighbouring lanes with equal counts (the lane term of a lane near 0 degree only
 flips once along a line), and windows beside the edge voted on pixel boundaries
 whatever the angle. The angle sweep of the model measured a worst error of 0.05
-degree that way, against 0.018 degree with this method (8 bins, see Accuracy).
+degree that way, against 0.0175 degree with this method at eight bins (see
+Accuracy).
 
 Each beat ``b`` of row ``c`` yields one vote summary for the lanes:
 
@@ -326,17 +382,39 @@ frame that ends in cycle ``e``, the running sequence is the first whose
 ``res_valid`` comes in cycle ``e + 7`` or later:
 
 * with no running sequence, the frame's own sequence starts, and raises
-  ``res_valid`` in cycle ``e + 195``,
+  ``res_valid`` in cycle ``e + D``,
 * with a running sequence and none behind it, the frame waits, and its sequence
-  raises ``res_valid`` 189 cycles after that of the running one,
+  raises ``res_valid`` ``W`` cycles after that of the running one,
 * with a running sequence and a waiting one behind it, the frame joins the
   waiting one.
 
-A waiting sequence therefore counts as running for frames that end in the last 6
-cycles before the ``res_valid`` of the one ahead of it. A frame gets its result
-at most 384 cycles after its end. These figures are those of six bins, and each
-further bin adds one cycle to every sequence. A well-formed frame never waits,
-since it ends at least 1,280 cycles after the frame before it.
+Each bin adds one cycle to every sequence, in the step that picks the best bin,
+so ``D`` and ``W`` depend on ``N_BINS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - the eight-bin derivative (altona_dsr8)
+   * - ``D``, from a frame's end to its ``res_valid`` with no running sequence
+     - 195
+     - 197
+   * - ``W``, from the running sequence's ``res_valid`` to that of the waiting one
+     - 189
+     - 191
+   * - latest ``res_valid`` after a frame's end (``D + W``)
+     - 384
+     - 388
+   * - cycles of a 256-cycle gap left when a well-formed frame's factors are in
+       place (``256 - D``)
+     - 61
+     - 59
+
+``D - W`` is 6 for every ``N_BINS``, so a waiting sequence counts as running for
+frames that end in the last 6 cycles before the ``res_valid`` of the one ahead of
+it. A well-formed frame never waits, since it ends at least 1,280 cycles after
+the frame before it.
 
 All the frames of a sequence share its result, which carries the frame number of
 the last of them and the flags of all of them. ``FRAMES`` counts every frame of a
@@ -346,7 +424,13 @@ bad frames before it overlapped. Every frame that joins is a bad frame.
 
 A beat that carries both ``pi_sof`` and ``pi_eof`` inside a frame ends two
 frames in its cycle: the frame that it cuts, and then the one-beat frame that it
-starts, which waits behind the first.
+starts, which waits behind the first. The input unit reports both ends in that
+cycle, and the peak picker and ``FRAMES`` count both. The same beat after a frame
+gap, when no frame is open, is one one-beat frame with one end. The eight-bin
+derivative (altona_dsr8) behaves as described. In release 1.2 the input unit
+reports one end for such a beat inside a frame, so the two frames share one
+result, ``FRAMES`` counts one and the numbers of later frames fall one behind.
+This stays open in the 1.x line (design review, D8).
 
 The best bin ``k*`` is the smallest ``k`` with the largest score ``S* =
 score_k*``. The frame is accepted when all of these hold:
@@ -364,8 +448,8 @@ The measured angle is ``theta_k*`` for an end bin. For an inner bin it is
 
 where ``trunc`` rounds toward zero. This is the vertex of the parabola through
 the three scores, and its correction is at most half a step. An end bin is taken
-as it is, so a skew between the outer bin and 0.1 degree is corrected by the
-outer bin's angle, at most 0.015 degree off with 8 bins.
+as it is, without interpolation, and this gives the worst errors of the accuracy
+table below.
 
 When the frame is accepted, the block keeps ``theta`` as the accepted angle. A
 window whose best pair sum in the best lane reaches ``MIN_SCORE >> 1`` holds an
@@ -404,26 +488,34 @@ each point from a fresh reset. The worst errors of the reported angle are:
    :header-rows: 1
 
    * - ``N_BINS``
+     - product
      - bin step (units)
      - worst error (units)
      - worst error (degree)
+     - at skew (degree)
    * - 8
+     - the eight-bin derivative (altona_dsr8)
      - 1966
      - 1147
      - 0.0175
+     - -0.0875
    * - 7
-     - 2293
+     - none
+     - 2293 or 2294
      - 1310
      - 0.0200
+     - -0.0850
    * - 6
-     - 2752
+     - release 1.2
+     - 2752 or 2753
      - 1474
      - 0.0225
+     - -0.0825
 
-The worst cases lie between the outer bin and 0.1 degree, where the end bin is
-taken without interpolation. The same sweep with Gaussian grey-level noise of
-2 and 6 levels on the edge step of 160 levels gives the same worst error for 8
-bins, 1147 units.
+In every row the worst case is a skew at which bin 0 has the best score, so the
+block reports -0.105 degree without interpolation. The same sweep with Gaussian
+grey-level noise of 2 and 6 levels on the edge step of 160 levels gives the same
+worst error for six bins, 1474 units.
 
 Results
 ~~~~~~~
@@ -559,8 +651,9 @@ synchronous and active low.
 Memories
 --------
 
-Twelve ``fakeregfile_128x64`` macros (14 with 8 bins) of the ASAP7 kit (1R1W, 128 words of 64
-bits, 8.36 x 33.6 um, all pins on the left edge on M4). Only ``dsr_mem_1r1w``
+The memories are ``fakeregfile_128x64`` macros of the ASAP7 kit (1R1W, 128 words
+of 64 bits, 8.36 x 33.6 um, all pins on the left edge on M4), twelve in release
+1.2 and fourteen in the eight-bin derivative (altona_dsr8). Only ``dsr_mem_1r1w``
 names the macro. It ties the write mask to all ones and holds the read and write
 enables low while ``scan_en`` is high. The macro has a typical timing view only,
 so it is timed with a 10% derate.
@@ -568,18 +661,26 @@ so it is timed with a 10% derate.
 .. list-table::
    :header-rows: 1
 
-   * - instances
-     - use
+   * - use
      - access
-   * - LB0, LB1
-     - gradient line buffers, rows ``y - 1`` and ``y - 2``
+     - release 1.2
+     - the eight-bin derivative (altona_dsr8)
+   * - gradient line buffers, rows ``y - 1`` and ``y - 2``
      - one line of 1,024 pixels each
-   * - VB0 to VB(N_BINS-1)
-     - vote banks, one a lane
+     - LB0, LB1
+     - LB0, LB1
+   * - vote banks, one a lane
      - one read-modify-write a cycle, scanned and cleared in the frame gap
-   * - SS0 to SS3
-     - line stores of pass 2
+     - VB0 to VB5
+     - VB0 to VB7
+   * - line stores of pass 2
      - written in turn, three rows read every cycle
+     - SS0 to SS3
+     - SS0 to SS3
+   * - all macros
+     -
+     - 12
+     - 14
 
 The project's own model of the macro returns an undefined word for a read of the
 address written in the same cycle.
@@ -695,7 +796,9 @@ cells and macros at the same density, not thirds:
        run west to east through the band between the bank rows
      - VB0 to VB(N_BINS-1) in a north and a south row along the core edges,
        pins facing a channel that holds the lane's bank pipeline (facing pairs
-       share a channel)
+       share a channel). The north row takes the first half of the banks,
+       rounded up: VB0 to VB2 north and VB3 to VB5 south in release 1.2, VB0 to
+       VB3 north and VB4 to VB7 south in the eight-bin derivative (altona_dsr8)
    * - east
      - the three resampler passes and the output registers beside the east
        pins
@@ -743,13 +846,42 @@ the chip grid must keep its own part within 1.0%.
 Sizing
 ------
 
-``N_BINS`` sets the vote lanes and banks and was chosen by the plan's rule: the
-value whose placed cell count plus 7,500 cells for the clock tree and hold
-repair comes nearest 50,000. At the first placement the design had 53,928
-placed cells with 8 bins and about 3,100 placed cells a lane, which gives about
-61,400 for 8 bins, 58,300 for 7 and 55,200 for 6. ``N_BINS`` is therefore 6, with
-12 macros, and the bins step by 0.042 degree. Throughput and latency do not
-depend on it.
+``N_BINS`` sets the vote lanes and banks. For the 1.x line it was chosen by the
+plan's rule: the value whose placed cell count plus 7,500 cells for the clock
+tree and hold repair comes nearest 50,000. At the first placement the design
+had 53,928 placed cells with 8 bins and about 3,100 placed cells a lane, which
+gives about 61,400 for 8 bins, 58,300 for 7 and 55,200 for 6. Release 1.2
+therefore has 6 bins, with 12 macros, and the bins step by 0.042 degree. The
+eight-bin derivative (altona_dsr8) has 8 bins, with 14 macros and a step of
+0.030 degree. Throughput and latency do not depend
+on ``N_BINS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - the eight-bin derivative (altona_dsr8)
+   * - vote lanes and banks
+     - 6
+     - 8
+   * - macros
+     - 12
+     - 14
+   * - placed cells, estimate
+     - 55,200
+     - about 57,000
+   * - placed cells, measured
+     - 51,364
+     - (measured at the derivative's RTL freeze)
+
+Release 1.2's estimate comes from the sizing rule above, and its measured count
+from the release build (Altona-DSR releases, Results of 1.2). The
+derivative's estimate is release 1.2's 51,364 placed cells plus two lanes of
+about 2,600 synthesized cells and their share of the clock tree and hold
+repair. It is below the 61,400 that the sizing rule gave for eight bins because
+it starts from release 1.2's measured count, which came out about 3,800 cells
+under the rule's 55,200.
 
 The planned cell counts were estimates. The measured counts below are those of
 the synthesized netlist with 6 bins (run place2, commit 8495286), before scan,

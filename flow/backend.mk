@@ -41,7 +41,7 @@ PATCH_ATTEMPTS = 6
 export FINAL_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # the database that the views and the sign-off of the ECO configuration read
-release_stage = 5_patch12
+release_stage ?= 5_patch12
 
 .PHONY: cts route eco patch final gds base-gds print-release-stage
 

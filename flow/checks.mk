@@ -1,6 +1,6 @@
 PYTHON_EXE ?= python3
 flow_dir ?= build/flow
-checks_dir = build/ownchecks
+checks_dir ?= build/ownchecks
 
 # the placed database by default; CHECK_DB=build/flow/6_final.odb for the final one
 CHECK_DB ?= $(flow_dir)/3_place.odb

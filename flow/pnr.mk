@@ -5,7 +5,7 @@ target_report = $(call pnr_run,scripts/target_report.tcl,targets_$(1), \
 
 # stage stamp: the stage's scripts, the settings they read, the constraints and the database before it
 stage_stamp = $(stamp) $@ --scripts $(1) flow/common.tcl --files constraints/func.sdc $(2) $(stamp_dir)/platform \
-	--settings flow/config.mk --names $(3) --text 'dont_use $(dont_use)'
+	--settings $(flow_settings) --names $(3) --text 'dont_use $(dont_use)'
 
 .PHONY: floorplan place check-targets test-targets
 
@@ -41,7 +41,7 @@ check-targets: $(flow_dir)/3_place.odb
 	$(call target_report,2_floorplan)
 	$(call target_report,3_place)
 	$(call pnr_run,scripts/ir_drop.tcl,ir)
-	$(PYTHON_EXE) scripts/check_targets.py --settings flow/config.mk $(platform_dir)/config.mk \
+	$(PYTHON_EXE) scripts/check_targets.py --settings $(flow_settings) $(platform_dir)/config.mk \
 	  --floorplan $(flow_dir)/reports/targets_2_floorplan.txt --place $(flow_dir)/reports/targets_3_place.txt \
 	  --ir $(flow_dir)/reports/ir_drop.txt
 
@@ -62,9 +62,10 @@ test-targets:
 	! $(PYTHON_EXE) scripts/check_targets.py --floorplan $(flow_dir)/checks/clock_pin.txt
 
 # sign-off feed points, from the lattice that the drop estimate of check-targets used
+power_toml ?= signoff/altona_dsr.power.toml
 .PHONY: power-sources
 power-sources:
-	$(PYTHON_EXE) scripts/power_sources.py $(flow_dir)/reports/power_sources.txt signoff/altona_dsr.power.toml
+	$(PYTHON_EXE) scripts/power_sources.py $(flow_dir)/reports/power_sources.txt $(power_toml)
 
 # pictures for the run records: the layout and the cell density of a database
 PICTURE_DB ?= $(flow_dir)/6_final.odb
@@ -84,6 +85,7 @@ pictures:
 # static drop of the final block for each rail, with a drop map, at the typical corner
 IR_FINAL_DB ?= $(flow_dir)/6_final.odb
 IR_FINAL_SPEF ?= build/views/altona_dsr.spef
+die_size = $(shell awk '$$1 == "die" { print "--width", $$4 - $$2, "--height", $$5 - $$3 }' $(flow_dir)/reports/targets_2_floorplan.txt)
 ir_dir = $(flow_dir)/ir_final
 .PHONY: ir-report
 ir-report:
@@ -91,5 +93,5 @@ ir-report:
 	$(call pnr_run,scripts/ir_drop.tcl,ir_final,IR_DB=$(CURDIR)/$(IR_FINAL_DB) IR_SPEF=$(CURDIR)/$(IR_FINAL_SPEF) IR_OUT=$(CURDIR)/$(ir_dir))
 	for rail in VDD VSS; do \
 	  $(PYTHON_EXE) scripts/drop_png.py $(ir_dir)/ir/$${rail}_fed.csv $(ir_dir)/$${rail}_drop.png \
-	    --rail $$([ $$rail = VDD ] && echo 0.70 || echo 0.0) --limit 0.014 --width 180.144 --height 114.48 --scale 4 || exit 1; \
+	    --rail $$([ $$rail = VDD ] && echo 0.70 || echo 0.0) --limit 0.014 $(die_size) --scale 4 || exit 1; \
 	done

@@ -4,7 +4,13 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 platform_dir = build/platform/asap7_7m
-flow_dir = build/flow
+
+# the product: release 1.x by default, the derivative with PRODUCT=dsr8 (flow/dsr8.mk)
+flow_dir ?= build/flow
+flow_config ?= flow/config.mk
+flow_settings ?= flow/config.mk
+synth_json ?= design.json
+eco_releases ?= 1.1 1.2
 flow_results = $(flow_dir)/results/asap7/altona_dsr/base
 flow_reports = $(flow_dir)/reports/asap7/altona_dsr/base
 flow_logs = $(flow_dir)/logs/asap7/altona_dsr/base
@@ -13,13 +19,15 @@ stamp_dir = $(flow_dir)/stamps
 # The platform sets its own list, which only make's command line overrides.
 # DFFHQx4 has no scan twin.
 dont_use = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk DONT_USE_CELLS='$(dont_use)'
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(flow_config) DONT_USE_CELLS='$(dont_use)'
 
 # Stages hang on stamps of their inputs' content, not on the inputs' dates, since a fresh
 # checkout dates every file anew while build/ is kept. The stamp rules always run and
 # rewrite a stamp only when its hash changes.
 stamp = $(PYTHON_EXE) scripts/stamp.py
-rtl_files := $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json)
+json_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+rtl_files := $(call json_files,design.json)
+synth_files = $(call json_files,$(synth_json))
 synth_settings = DESIGN_NAME PLATFORM PLATFORM_DIR VERILOG_FILES SDC_FILE ADDITIONAL_* GDS_ALLOW_EMPTY \
   CORNER ASAP7_USE_VT ABC_* ADDER_MAP_FILE SYNTH_*
 
@@ -38,9 +46,9 @@ $(platform_dir)/config.mk: $(stamp_dir)/platform
 
 platform: $(platform_dir)/config.mk
 
-$(stamp_dir)/synth: $(stamp_dir)/platform always
-	@$(stamp) $@ --files $(rtl_files) constraints/func.sdc $(stamp_dir)/platform \
-	  --settings flow/config.mk --names $(synth_settings) --text 'dont_use $(dont_use)'
+$(stamp_dir)/synth: $(stamp_dir)/platform $(filter-out design.json,$(synth_json)) always
+	@$(stamp) $@ --files $(synth_files) constraints/func.sdc $(stamp_dir)/platform \
+	  --settings $(flow_settings) --names $(synth_settings) --text 'dont_use $(dont_use)'
 
 $(flow_dir)/1_synth.odb: $(stamp_dir)/synth | $(platform_dir)/config.mk
 	$(orfs) clean_synth
@@ -56,7 +64,6 @@ $(flow_dir)/1_synth.odb: $(stamp_dir)/synth | $(platform_dir)/config.mk
 # build/eco/RELEASE, and that copy's RTL synthesized as the base is, in its own variant.
 # The netlists are the references of the gate-level patches and of the equivalence check.
 eco_dir = build/eco
-eco_releases = 1.1 1.2
 patches_1.1 = eco/release_1.1.patch
 patches_1.2 = $(patches_1.1) eco/release_1.2.patch
 eco_sources = $(rtl_files) $(wildcard tb/*.sv model/*.py) tests/misses.txt design.json
@@ -83,6 +90,16 @@ $$(flow_dir)/1_synth_$(1).v: $$(stamp_dir)/synth_$(1) | $$(platform_dir)/config.
 endef
 
 $(foreach release,$(eco_releases),$(eval $(call eco_release,$(release))))
+
+# the eight-bin derivative: release 1.2's copy with the derivative's own patch
+dsr8_dir = build/dsr8
+patches_dsr8 = $(patches_1.2) dsr8/altona_dsr8.patch
+
+$(dsr8_dir)/copy.stamp: always
+	@$(stamp) $@ --files $(eco_sources) scripts/eco_copy.py $(patches_dsr8)
+
+$(dsr8_dir)/copy/design.json: $(dsr8_dir)/copy.stamp
+	$(PYTHON_EXE) scripts/eco_copy.py --out $(dsr8_dir)/copy $(patches_dsr8)
 
 eco-copies: $(foreach release,$(eco_releases),$(eco_dir)/$(release)/design.json)
 

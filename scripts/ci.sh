@@ -21,6 +21,9 @@ step() {
   fi
 }
 
+# the derivative's checks of function: mutants from its first passing bench, coverage from its RTL freeze
+DSR8_FUNCTION=lock,design
+
 # signoff prints SIGNOFF PARTIAL for a passing --only or --early run
 signoff_partial() {
   local config=$1 log=$2
@@ -31,16 +34,21 @@ signoff_partial() {
 
 mkdir -p build/ci
 
-# The function checks of the frozen design and of the ECO's copy run beside synthesis and
-# placement, which leave most cores idle until global placement. Their output is shown
-# when they end.
+# The function checks of release 1.0, of the ECO's copy and of the eight-bin derivative run
+# beside the derivative's synthesis and placement, which leave most cores idle until global
+# placement. Their output is shown when they end. The 1.x layouts are guarded by check-base
+# and check-release11 in make signoff.
 step eco-copies make --no-print-directory eco-copies
-signoff_partial signoff/altona_dsr.toml build/ci/function.log --only lock,design,bench,coverage,mutants -j 6 \
+step dsr8-copy make --no-print-directory dsr8-copy
+signoff_partial signoff/altona_dsr.toml build/ci/function.log --only lock,design,bench,coverage,mutants -j 4 \
   --out build/signoff/ci_function > build/ci/function.out 2>&1 &
 function_job=$!
-signoff_partial signoff/altona_dsr_eco.toml build/ci/eco_function.log --only lock,design,bench -j 2 \
+signoff_partial signoff/altona_dsr_eco.toml build/ci/eco_function.log --only lock,design,bench -j 1 \
   --out build/signoff/ci_eco_function > build/ci/eco_function.out 2>&1 &
 eco_function_job=$!
+signoff_partial signoff/altona_dsr8.toml build/ci/dsr8_function.log --only $DSR8_FUNCTION -j 3 \
+  --out build/signoff/ci_dsr8_function > build/ci/dsr8_function.out 2>&1 &
+dsr8_function_job=$!
 
 job_result() {
   wait "$1"
@@ -51,14 +59,17 @@ job_result() {
 
 step model-tests python3 -m pytest -q model
 step eco-model-tests python3 -m pytest -q "$(make --no-print-directory -s print-latest-copy)/model"
+step dsr8-model-tests python3 -m pytest -q build/dsr8/copy/model
 step layer-check make --no-print-directory test-layers
-step synthesis make --no-print-directory -j 3 synth
-step placement make --no-print-directory place
+step dsr8-synthesis make --no-print-directory dsr8-synth
+step dsr8-placement make --no-print-directory dsr8-place
 step function job_result $function_job build/ci/function.out
 step eco-function job_result $eco_function_job build/ci/eco_function.out
-step early signoff_partial signoff/altona_dsr.toml build/ci/early.log --early build/flow/3_place.odb -j 8 --out build/signoff/ci_early
-step targets make --no-print-directory check-targets
-step target-check-fails make --no-print-directory test-targets
+step dsr8-function job_result $dsr8_function_job build/ci/dsr8_function.out
+step dsr8-early signoff_partial signoff/altona_dsr8.toml build/ci/dsr8_early.log --early build/dsr8/flow/3_place.odb -j 8 \
+  --out build/signoff/ci_dsr8_early
+step dsr8-targets make --no-print-directory dsr8-check-targets
+step dsr8-target-check-fails make --no-print-directory dsr8-test-targets
 
 echo
 if ((failed)); then

@@ -37,7 +37,8 @@ def main():
     parser.add_argument("--files", nargs="*", default=[], help="inputs hashed by content")
     parser.add_argument("--scripts", nargs="*", default=[],
                         help="Tcl inputs, hashed by content, whose ::env names select settings")
-    parser.add_argument("--settings", help="make fragment that holds the settings")
+    parser.add_argument("--settings", nargs="*", default=[],
+                        help="make fragments that hold the settings, a later one overriding an earlier one")
     parser.add_argument("--names", nargs="*", default=[], help="setting names or patterns")
     parser.add_argument("--text", nargs="*", default=[], help="other values that the stage depends on")
     args = parser.parse_args()
@@ -53,7 +54,9 @@ def main():
     for path in args.scripts:
         patterns += ENVIRONMENT.findall(Path(path).read_text())
     if args.settings:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         for name in sorted(settings):
             if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
                 entries.append(f"setting {name} = {settings[name]}")

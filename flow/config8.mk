@@ -1,0 +1,6 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# the derivative's copy and build folder
+export WORK_HOME = $(project)/build/dsr8/flow
+export FLOW_DIR = $(project)/build/dsr8/flow
+export VERILOG_FILES = $(addprefix $(project)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(project)/build/dsr8/copy/design.json))

@@ -1,0 +1,12 @@
+# The eight-bin derivative (level altona_dsr8): release 1.2's copy with its own patch,
+# synthesized and laid out from scratch in build/dsr8 by the same stages as release 1.0.
+flow_dir = build/dsr8/flow
+flow_config = flow/config8.mk
+flow_settings = flow/config.mk flow/config8.mk
+synth_json = build/dsr8/copy/design.json
+eco_releases =
+release_stage = 5_eco
+checks_dir = build/dsr8/ownchecks
+power_toml = signoff/altona_dsr8.power.toml
+IR_FINAL_DB = build/dsr8/flow/6_final.odb
+IR_FINAL_SPEF = build/signoff/altona_dsr8/parasitics/TT.spef
