@@ -22,7 +22,7 @@ step() {
 }
 
 # the derivative's checks of function: mutants from its first passing bench, coverage from its RTL freeze
-DSR8_FUNCTION=lock,design
+DSR8_FUNCTION=lock,design,bench,mutants
 
 # signoff prints SIGNOFF PARTIAL for a passing --only or --early run
 signoff_partial() {
