@@ -253,6 +253,71 @@ Later findings
        ``FRAMES`` counts one, so later frame numbers fall one behind. Found by
        reading the RTL while fixing D7.
      - low
-     - Open. The fix needs two frame ends in one cycle from the input unit and
-       wider counts in the peak picker, beyond the 1.2 ECO.
-     - ``double_end`` (a listed miss of ``make bench-misses``)
+     - Fixed in the eight-bin derivative (altona_dsr8). The input unit reports
+       the second end in the same cycle, and the peak picker queues the
+       one-beat frame behind the cut one and counts both. Open in the 1.x line,
+       since the fix needs wider counts in the peak picker, beyond the 1.2 ECO.
+     - ``test=double_end`` on the derivative's RTL and final netlist (run
+       d8a); a listed miss of ``make bench-misses`` on the 1.2 copy
+
+Findings on the derivative's plan
+---------------------------------
+
+The plan's section on the eight-bin derivative was read against the
+requirements and release 1.2 before the derivative was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The derivative's limits were to be those of ``altona_dsr``, whose goal
+       ``die_area_um2`` of at most 20,623 um2 is the six-bin outline. The
+       eight-bin die at 50% and 1.6:1 is about 23,200 um2, so every sign-off of
+       ``altona_dsr8`` would miss by about 12%.
+     - medium
+     - The derivative's limits are those of ``altona_dsr`` without that goal.
+       Its own outline goal joins them at its RTL freeze.
+     - the floorplan stage of run d8a: 191.376 x 120.960 um (23,149 um2),
+       recorded in the specification (section Sizing)
+   * - V2
+     - CI with two syntheses and two placements would run over its 20-minute
+       aim, and a bank pair facing away from its channel or clock pins outside
+       the centre gap of the derivative would land unseen until ``make signoff``.
+     - medium
+     - CI keeps the 1.x function checks, adds the derivative's ``lock``,
+       ``design``, ``bench`` and mutants (coverage from its RTL freeze), and runs
+       the flow through global placement, ``--early`` and the target check with
+       its failing inputs on the derivative only. ``check-base`` and
+       ``check-release11`` in ``make signoff`` guard the 1.x layouts.
+     - ``make dsr8-check-targets`` and ``dsr8-test-targets`` in CI
+   * - V3
+     - (a) "A beat with both markers ends two frames" over-counts when the beat
+       follows a frame gap. No frame is open, so it is one one-beat frame, and
+       counting two ends would put every later frame number one ahead. (b) With
+       eight bins ``res_valid`` comes at e + 197, a waiting one 191 cycles later
+       and at most 388 after a frame's end, where the interface gave 195 and
+       384, and the ID register reads 0x44535208.
+     - low
+     - The D8 rule applies to a beat inside a frame. The specification and the
+       interface give the result times and the ID for both bin counts.
+     - ``test=double_end`` (the beat after a 300-cycle gap, while a sequence
+       runs and while one waits); the bench's result-time checks at eight bins;
+       the ID read of ``test=core_reset``
+   * - V4
+     - Frames that join a waiting sequence were to carry votes in some run, so
+       that a shared result's score and end bins are judged. No such frame can
+       vote. A frame waits or joins only if it ends before the ``res_valid`` of
+       a sequence of earlier frames, which comes at most 388 cycles after their
+       end, so it is shorter than 388 beats, and no frame votes before its beat
+       512 (row 0 never votes and row 1 needs line 2).
+     - low
+     - None in the design. A shared result's score is 0 by the specification.
+       The bench gives cut frames pixel content and judges the score and the
+       end-bin flag of every shared result.
+     - ``test=double_cut`` (cut frames with noise, shared results judged)

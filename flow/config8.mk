@@ -4,3 +4,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export WORK_HOME = $(project)/build/dsr8/flow
 export FLOW_DIR = $(project)/build/dsr8/flow
 export VERILOG_FILES = $(addprefix $(project)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(project)/build/dsr8/copy/design.json))
+
+# power grid: core M5 pairs clear of the macro halos, which this outline's lattice meets
+export PDN_M5_CLEAR_HALOS = 1

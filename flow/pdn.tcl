@@ -16,8 +16,46 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.216 \
-  -pitch $::env(PDN_M5_PITCH) -offset 2.0
+if { [info exists ::env(PDN_M5_CLEAR_HALOS)] && $::env(PDN_M5_CLEAR_HALOS) } {
+  # pdngen drops the strap of a pair that reaches into a macro's halo and keeps its partner,
+  # which leaves that side of a channel unfed: such a pair moves clear of the halo instead
+  set m5_width $::env(PDN_M5_WIDTH)
+  set m5_pair [expr { 2 * $m5_width + 0.216 }]
+  set halo 1.0
+  set clearance 1.2
+  set core_x0 [expr { double([$core xMin]) / $dbu }]
+  set core_x1 [expr { double([$core xMax]) / $dbu }]
+  for { set centre [expr { $core_x0 + 2.0 }] } { $centre < $core_x1 } { set centre [expr { $centre + $::env(PDN_M5_PITCH) }] } {
+    set low [expr { $centre - $m5_width / 2 }]
+    set high [expr { $low + $m5_pair }]
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      set box [$inst getBBox]
+      set macro_low [expr { double([$box xMin]) / $dbu }]
+      set macro_high [expr { double([$box xMax]) / $dbu }]
+      set over [expr { $low >= $macro_low && $high <= $macro_high }]
+      set clear [expr { $high <= $macro_low - $halo - $clearance || $low >= $macro_high + $halo + $clearance }]
+      if { $over || $clear } {
+        continue
+      }
+      if { $low + $high < $macro_low + $macro_high } {
+        set low [expr { $macro_low - $halo - $clearance - $m5_pair }]
+      } else {
+        set low [expr { $macro_high + $halo + $clearance }]
+      }
+      utl::info FLW 9 [format "M5 pair at %.3f um moved to %.3f um, clear of [$inst getName]" \
+        [expr { $centre - $m5_width / 2 }] $low]
+      break
+    }
+    add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.216 -pitch $::env(PDN_M5_PITCH) \
+      -offset [expr { $low + $m5_width / 2 - $core_x0 }] -number_of_straps 1
+  }
+} else {
+  add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.216 \
+    -pitch $::env(PDN_M5_PITCH) -offset 2.0
+}
 
 # M6 is dense over the two macro rows and sparse over the middle band, which carries the
 # pixel and vote buses west to east.
