@@ -778,6 +778,29 @@ freeze. Pixels enter at mid-height of the west edge, deskewed pixels and results
 leave at mid-height of the east edge, and the register port, clocks, resets and
 scan pins are on the south edge.
 
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - releases 1.0 to 1.2
+     - the eight-bin derivative (altona_dsr8)
+   * - synthesized cells and macros
+     - 6,301.6 and 3,370.8 um2
+     - 6,993.4 and 3,932.5 um2
+   * - core
+     - 175.824 x 110.160 um
+     - 187.056 x 116.640 um
+   * - die, with 2.16 um for the pins on every side
+     - 180.144 x 114.480 um (20,623 um2)
+     - 191.376 x 120.960 um (23,149 um2)
+   * - run that fixed it, RTL freeze
+     - full1r
+     - d8a, commit 79a048e
+
+The derivative's RTL froze at its first full pass (run d8a: SIGNOFF FAIL on
+the missing record alone). Its RTL is that of commit 79a048e, and a later change
+to it needs a reason from a report, a review or a failing test.
+
 The core is split into three regions whose widths follow the area of their own
 cells and macros at the same density, not thirds:
 
@@ -931,6 +954,38 @@ the clock tree and repair. Function was neither padded nor cut to meet a plan.
      - 42,500
      - 47,424
      - the memory wrappers hold the rest
+
+The derivative's synthesis (run d8a) against that of release 1.2's copy, by
+unit, in cells of the synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.2
+     - the eight-bin derivative (altona_dsr8)
+     - difference
+   * - vote lanes (``dsr_lane``)
+     - 15,503 for six
+     - 20,788 for eight
+     - two lanes of about 2,640 cells
+   * - peak picker (``dsr_peak``)
+     - 4,991
+     - 5,458
+     - two more lanes' scores and maxima, one more compare level, the second
+       frame end of D8
+   * - input (``dsr_in``)
+     - 649
+     - 666
+     - the second frame end of D8
+   * - resampler, gradient unit and register file
+     - 24,303
+     - 24,083
+     - synthesis alone (these units are unchanged)
+   * - all cells of the netlist
+     - 47,114
+     - 52,663
+     -
 
 Test
 ----

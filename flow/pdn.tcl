@@ -41,10 +41,15 @@ if { [info exists ::env(PDN_M5_CLEAR_HALOS)] && $::env(PDN_M5_CLEAR_HALOS) } {
         continue
       }
       if { $low + $high < $macro_low + $macro_high } {
-        set low [expr { $macro_low - $halo - $clearance - $m5_pair }]
+        set shift [expr { $macro_low - $halo - $clearance - $high }]
       } else {
-        set low [expr { $macro_high + $halo + $clearance }]
+        set shift [expr { $macro_high + $halo + $clearance - $low }]
       }
+
+      # whole steps of 0.144 um, the common pitch of the M3 to M5 tracks, keep the pair's vias
+      # where the lattice has them, which the router reaches
+      set steps [expr { $shift < 0 ? floor($shift / 0.144) : ceil($shift / 0.144) }]
+      set low [expr { $low + $steps * 0.144 }]
       utl::info FLW 9 [format "M5 pair at %.3f um moved to %.3f um, clear of [$inst getName]" \
         [expr { $centre - $m5_width / 2 }] $low]
       break

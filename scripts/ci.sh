@@ -21,8 +21,9 @@ step() {
   fi
 }
 
-# the derivative's checks of function: mutants from its first passing bench, coverage from its RTL freeze
-DSR8_FUNCTION=lock,design,bench,mutants
+# the derivative's function checks: mutants since its first passing bench and coverage since
+# its RTL freeze, both at 79a048e
+DSR8_FUNCTION=lock,design,bench,coverage,mutants
 
 # signoff prints SIGNOFF PARTIAL for a passing --only or --early run
 signoff_partial() {

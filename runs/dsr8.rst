@@ -1,0 +1,90 @@
+Eight-bin derivative: first layouts
+===================================
+
+The derivative (level ``altona_dsr8``) is release 1.2's copy with the patch
+``dsr8/altona_dsr8.patch`` (``N_BINS`` 8, the D8 fix, and the bench, model and
+cases at eight bins), synthesized and laid out from scratch in ``build/dsr8``
+by release 1.0's stages (``make dsr8-gds``, 8 threads). Both runs started from
+an empty ``build/dsr8``.
+
+Run d8a (first full pass)
+-------------------------
+
+``make dsr8-gds`` at commit fcea0ba (the RTL of 79a048e; 79a048e changes only
+the bench), 54 min 30 s from synthesis to GDS, 17.4 GB at most, then
+``signoff run signoff/altona_dsr8.toml -j 12`` at 79a048e::
+
+   SIGNOFF FAIL altona_dsr8 (not signed off): 28 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+The only failed check is ``record``: ``runs/signoff.csv`` has no row for the
+new level yet. The floorplan stage derived the outline from the synthesized
+area (6,993.4 um2 of cells and 3,932.5 um2 of macros at 50.1% of a 187.056 x
+116.640 um core), and the banks took their planned places::
+
+   macro VB0  VB\[0\].u_mem/u_macro   MY at 38.880 85.200
+   macro VB1  VB\[1\].u_mem/u_macro   R0 at 70.848 85.200
+   macro VB2  VB\[2\].u_mem/u_macro   MY at 96.768 85.200
+   macro VB3  VB\[3\].u_mem/u_macro   R0 at 129.168 85.200
+   strip0    38.880 to  79.488 um,  1523.3 um2 of cells, density 0.42
+   gap1      79.488 to  96.768 um,   849.6 um2 of cells, density 0.42
+   strip1    96.768 to 137.808 um,  1540.3 um2 of cells, density 0.42
+   store channel 20.432 um, clock pins 79.488 to 96.768 um
+
+The timing risks of the plan did not bind. At placement the worst path ran
+from the peak picker's best score through its compare levels to
+``best_edge_v`` (+162.9 ps at SS with ideal clocks, against +154.9 ps for
+release 1.0), and after the ECO stage the worst setup path was the same
+compare (``best_score[5]`` to ``below_score[8]``, +141.1 ps). Hold at the
+fourteen macros took 561 of the 2,450 buffers of the repair after the tree
+and 79 of the 823 on the global routes. Fast-corner hold ended at +3.3 ps on
+``pi_valid``.
+
+The project's own drop check on the final layout missed::
+
+   drop VDD 19.50 mV 2.79 % lower layers 14.36 mV 2.05 %
+   drop VSS 16.26 mV 2.32 % lower layers 12.43 mV 1.78 %
+
+With every M7 node held ideal the VDD drop was still 2.05%, so the cause lay
+below M7. The hot cells sat in the channel between VB0 and VB1 and west of
+VB0, north and south. The core grid had lost its M5 straps there: pdngen drops
+a strap of a pair that reaches into a macro's 1 um halo and keeps its partner,
+and on this outline the lattice of 10.8 um put two pairs within 0.35 um of the
+halos of VB0 and VB1. The VSS straps at 36.56 and 68.96 um stayed and the VDD
+straps at 37.28 and 69.68 um went, which left the channel of 23.6 um fed from
+the pair at 58.9 um alone (9 full-height VDD straps against 11 in release 1.0).
+Release 1.0's lattice meets no halo.
+
+The fix (commit 534e91e): with ``PDN_M5_CLEAR_HALOS`` set, which the
+derivative's settings do, the power-grid stage places the M5 pairs one at a
+time and moves a pair that a macro or its halo would cut in part clear of the
+halo by 1.2 um, on the side of its centre. A pair wholly over a macro is left
+to the macro grid as before. Release 1.0's stage runs the lattice command as it
+did, and its ``2_pdn.odb`` was rebuilt byte for byte (sha256 79dc456c...).
+
+Run d8b (grid fix, stopped in detailed routing)
+-----------------------------------------------
+
+``make dsr8-gds`` at commit 534e91e, from the power-grid stage on. The pairs
+moved as planned::
+
+   [INFO FLW-0009] M5 pair at 36.308 um moved to 35.456 um, clear of VB\[0\].u_mem/u_macro
+   [INFO FLW-0009] M5 pair at 47.108 um moved to 49.440 um, clear of VB\[0\].u_mem/u_macro
+   [INFO FLW-0009] M5 pair at 68.708 um moved to 67.424 um, clear of VB\[1\].u_mem/u_macro
+   [INFO FLW-0009] M5 pair at 79.508 um moved to 81.408 um, clear of VB\[1\].u_mem/u_macro
+
+which gave 13 full-height VDD straps. The drop estimate at placement fell from
+1.87% to 1.43% on VDD (VSS 1.56% both times), and setup at placement was
++176.3 ps. Detailed routing then ended its 64 iterations with one violation
+and the stage stopped (FLW-0031)::
+
+   violation type: Metal Spacing
+           srcs: net:net3220 net:VSS
+           bbox = (35.7840, 109.6370) - (35.8020, 109.6510) on Layer M3
+
+The VSS shape is the M3 landing of a via stack of the pair moved to 35.456 um.
+The moves were of any length, so the moved pairs' vias stood at other places
+on the M3 to M5 tracks than the lattice's, whose vias the router reaches
+everywhere else. The fix (commit after 534e91e): a pair moves in whole steps of
+0.144 um, the common pitch of the M3, M4 and M5 tracks. Release 1.0's
+``2_pdn.odb`` was rebuilt again and is unchanged.
