@@ -28,6 +28,9 @@ export ROUTE_REPAIR_PASSES = 3
 export ROUTE_SETUP_LIMIT = 0
 export ROUTE_THREADS = 8
 export ROUTE_END_ITERATION = 64
+# a repair of the router's last violations (flow/route_repair.tcl): the nets of the cells
+# within this many um of each are routed again
+export ROUTE_REPAIR_WINDOW = 3
 
 # ECO on the extracted routed block: hold margin in ps, more between the clocks, rounds
 export ECO_HOLD_MARGIN = 4
@@ -64,7 +67,7 @@ $(stamp_dir)/cts: $(flow_dir)/3_place.odb $(stamp_dir)/platform always
 	@$(call backend_stamp,flow/cts.tcl flow/corners.tcl flow/scan_reorder.tcl flow/hold_classes.tcl,constraints/func.sdc $<)
 
 $(stamp_dir)/route: $(flow_dir)/4_cts.odb $(stamp_dir)/platform always
-	@$(call backend_stamp,flow/route.tcl flow/corners.tcl flow/hold_classes.tcl,constraints/func.sdc $<)
+	@$(call backend_stamp,flow/route.tcl flow/corners.tcl flow/hold_classes.tcl $(route_repair),constraints/func.sdc $<)
 
 $(stamp_dir)/eco: $(flow_dir)/5_route.odb $(stamp_dir)/platform always
 	@$(call backend_stamp,flow/eco.tcl flow/corners.tcl flow/hold_classes.tcl,constraints/func.sdc $< $(flow_dir)/5_route.spef)
@@ -134,8 +137,17 @@ $(stamp_dir)/final_base: $(flow_dir)/5_eco.odb $(stamp_dir)/platform always
 $(flow_dir)/4_cts.odb: $(stamp_dir)/cts
 	$(call pnr_run,flow/cts.tcl,4_cts)
 
+# With route_repair set, a routing stage that ends with violations is followed by a repair,
+# in attempts as a patch stage is.
 $(flow_dir)/5_route.odb: $(stamp_dir)/route
-	$(call pnr_run,flow/route.tcl,5_route)
+	$(if $(route_repair),rm -f $(flow_dir)/5_route_failed.odb $(flow_dir)/5_route_access.txt)
+	$(call pnr_run,flow/route.tcl,5_route)$(if $(route_repair), || { test -f $(flow_dir)/5_route_failed.odb && \
+	  scripts/patch_attempts.sh $(flow_logs)/5_route_repair.log $(flow_dir)/5_route_access.txt \
+	  $(PATCH_ATTEMPTS) $(MAKE) --no-print-directory route-repair-attempt; })
+
+.PHONY: route-repair-attempt
+route-repair-attempt:
+	$(call pnr_run,$(route_repair),5_route_repair,ROUTE_REPAIR_ACCESS_PINS=$(CURDIR)/$(flow_dir)/5_route_access.txt)
 
 $(flow_dir)/5_eco.odb: $(stamp_dir)/eco
 	$(call pnr_run,flow/eco.tcl,5_eco)

@@ -10,3 +10,4 @@ checks_dir = build/dsr8/ownchecks
 power_toml = signoff/altona_dsr8.power.toml
 IR_FINAL_DB = build/dsr8/flow/6_final.odb
 IR_FINAL_SPEF = build/signoff/altona_dsr8/parasitics/TT.spef
+route_repair = flow/route_repair.tcl

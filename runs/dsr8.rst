@@ -85,6 +85,35 @@ and the stage stopped (FLW-0031)::
 The VSS shape is the M3 landing of a via stack of the pair moved to 35.456 um.
 The moves were of any length, so the moved pairs' vias stood at other places
 on the M3 to M5 tracks than the lattice's, whose vias the router reaches
-everywhere else. The fix (commit after 534e91e): a pair moves in whole steps of
+everywhere else. The fix (commit 77af4bd): a pair moves in whole steps of
 0.144 um, the common pitch of the M3, M4 and M5 tracks. Release 1.0's
 ``2_pdn.odb`` was rebuilt again and is unchanged.
+
+Run d8c (grid fix in track steps, route repair)
+-----------------------------------------------
+
+``make dsr8-gds`` at commit 77af4bd, from the power-grid stage on. The pairs
+moved in whole steps of 0.144 um (to 35.444, 49.556, 67.412 and 81.524 um).
+Global routing had no overflow (M2 37.7%, M3 40.3%) and +116.6 ps of setup at
+SS. Detailed routing again ended with the one M3 spacing violation, at the same
+place: the leaf clock net ``net3220`` passes the VSS via stack beside the flop
+``u_vote_bus/out_data[19]`` at (35.26, 109.62), and the router could not move
+either. The step change had not been the cause.
+
+The fix is a repair of the router's last violations (``flow/route_repair.tcl``,
+run by make for the derivative after a routing stage that left violations): on
+the failed database the nets of the violation and of every cell within 3 um of
+it lose their wires and are routed again, and a pin that has no access point in
+the repair (DRT-1231, as met in the 1.2 patch stage) has its net routed again
+in the next attempt, by the same attempt script as the patch stages. It took
+three attempts (pins ``VB[7].u_lane/av_next[27]/SE`` and
+``VB[7].u_lane/bank_waddr[2]/SE`` without access in the first two) and 15 min,
+and routed 153 nets again with no violation::
+
+   route repair: 1 violations, 153 nets routed again, router violations 0
+
+The repair ran as a scratch run on a copy of d8c's failed database, with the
+settings that make gives it, before the make rule was written (commit
+1f0e1a9). Its database and parasitics were then taken as d8c's routing stage,
+the stage stamp was brought to the new rule, and make went on with the ECO
+and finishing stages. A clean build runs the same steps in one make.

@@ -101,7 +101,8 @@ as they should) and the copy's own misses.
 |---|---|---|
 | 1.0 | `make base-gds` builds 1.0's layout (`build/flow/6_base.gds`, database `5_eco.odb`); `make check-base` compares its DEF and netlist with 1.0's sums (`eco/base.sha256`); `signoff run signoff/altona_dsr.toml` signs it off | clone a5a840d, `make signoff` |
 | 1.1 | `make check-release11` builds stage `5_patch11` from 1.0's database, the 1.1 copy and `eco/fix_d3_d4.tcl`, and compares its DEF and netlist with the sums of b5c8869's patched database (`eco/release_1.1.sha256`) | clone b5c8869, `make signoff` |
-| 1.2 | `make signoff` builds the base, `5_patch11`, `5_patch12`, fill, GDS and views, signs off the ECO configuration and runs the own checks | clone b1d7ba5, `make signoff` (run rel12h, empty `build/`) |
+| 1.2 | `make signoff-1.x` (or `make signoff`) builds the base, `5_patch11`, `5_patch12`, fill, GDS and views, signs off the ECO configuration and runs the own checks | clone b1d7ba5, `make signoff` (run rel12h, empty `build/`) |
+| eight-bin derivative (not released) | `make signoff-dsr8` (or `make signoff`) builds its copy, synthesis and layout in `build/dsr8`, signs off `signoff/altona_dsr8.toml` and runs the own checks on it | not yet released |
 
 ## Layout of the repository
 
