@@ -896,7 +896,7 @@ on ``N_BINS``.
      - about 57,000
    * - placed cells, measured
      - 51,364
-     - (measured at the derivative's RTL freeze)
+     - 57,048 (run d8a, at the RTL freeze), 56,970 (run d8c)
 
 Release 1.2's estimate comes from the sizing rule above, and its measured count
 from the release build (Altona-DSR releases, Results of 1.2). The

@@ -114,6 +114,73 @@ and routed 153 nets again with no violation::
 
 The repair ran as a scratch run on a copy of d8c's failed database, with the
 settings that make gives it, before the make rule was written (commit
-1f0e1a9). Its database and parasitics were then taken as d8c's routing stage,
+692a8cd). Its database and parasitics were then taken as d8c's routing stage,
 the stage stamp was brought to the new rule, and make went on with the ECO
 and finishing stages. A clean build runs the same steps in one make.
+
+The ECO stage had nothing to mend (setup +140.3 ps, hold +4.3 ps with
+``scan_en`` free). ``signoff run signoff/altona_dsr8.toml --record -j 12`` on
+the result (run d8c_record, commit 692a8cd) wrote the derivative's row of
+``runs/signoff.csv``::
+
+   SIGNOFF PASS altona_dsr8: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+and the normal run after it (d8c_signoff) compared the figures with that row::
+
+   SIGNOFF PASS altona_dsr8: 29 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - d8a
+     - d8c
+   * - setup, func SS (worst path)
+     - +141.1 ps (peak picker compare)
+     - +140.3 ps (lane 6 maxima)
+   * - hold, func FF and SS
+     - +3.3 ps, +17.0 ps
+     - +1.7 ps, +16.6 ps
+   * - setup, shift SS
+     - +4,453 ps
+     - +4,453 ps
+   * - drop, sign-off (``ir``), VDD and VSS
+     - 3.00%, 2.47%
+     - 1.43%, 1.57%
+   * - drop per rail at TT, own check (``make dsr8-ir-report``)
+     - 2.79%, 2.32%
+     - 1.78%, 1.66%
+   * - same with M7 ideal
+     - 2.05%, 1.78%
+     - 1.27%, 1.12%
+   * - full-height M5 VDD straps
+     - 9
+     - 13
+   * - placed cells (taps and fill aside), SLVT share
+     - 57,048, 13.1%
+     - 56,970, 13.2%
+   * - router violations
+     - 0
+     - 1, then 0 after the repair
+   * - M6, M7 strap track share
+     - 23.1%, 21.8%
+     - 23.1%, 21.8%
+   * - equivalence
+     - 8,911 of 8,911 registers
+     - 8,911 of 8,911 registers, 157 of 157 outputs, 2,044 macro inputs
+   * - gate-level runs (synthesis and final netlist)
+     - 24 of 24
+     - 24 of 24
+
+Own checks on d8c's final database: 32 chains, longest 281 flip-flops, each
+flushed; 0 unknown control outputs after reset in the four-state run; no shape
+above M7 in the GDS; the target check on its placement passed (longest
+scan-port net 47.4 um, clock pins in the south gap 79.2 to 96.8 um), and each
+own check missed on its bad input (``make dsr8-test-own-checks``,
+``dsr8-test-targets``).
+
+Not judged: DRC ran on 52 of the die's 260 windows (the default draw), and no
+seed draw was run. The macro figures rest on the typical-only macro view and
+are estimates.

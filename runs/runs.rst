@@ -180,6 +180,53 @@ Runs
      - 0; DRC and LVS pass
      - SIGNOFF PASS, 31 passed; figures those of rel12h but for run times
      - release12.rst
+   * - s1x
+     - 534e91e
+     - ``make signoff-1.x`` on the build of rel12h, after the derivative's
+       changes to the make fragments and the power-grid stage (no stage
+       rebuilt)
+     - +0.116 (SS)
+     - 0
+     - +0.0044 (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - 18 of 18 steps; ECO SIGNOFF PASS, 31 passed; frozen SIGNOFF PASS, 29
+       passed; check-base and check-release11 equal
+     - README
+   * - d8a
+     - fcea0ba, 79a048e
+     - derivative: synthesis to GDS from an empty ``build/dsr8``, then
+       ``signoff run signoff/altona_dsr8.toml``
+     - +0.141 (SS)
+     - 0
+     - +0.0033 (FF)
+     - 0
+     - 0; DRC and LVS pass
+     - SIGNOFF FAIL on ``record`` alone; own drop check missed (VDD 2.79%,
+       VSS 2.32%); 57,048 cells, die 191.376 x 120.960 um
+     - dsr8.rst
+   * - d8b
+     - 534e91e
+     - derivative, from the power grid: detailed routing
+     - +0.117 (SS, global route)
+     - 0
+     - not timed
+     - 0
+     - 1 router violation (M3 spacing), stage stopped
+     - drop estimate at placement VDD 1.43%
+     - dsr8.rst
+   * - d8c, d8c_record, d8c_signoff
+     - 77af4bd, 692a8cd
+     - derivative, from the power grid to GDS with the route repair, then
+       ``signoff run --record``
+     - +0.140 (SS)
+     - 0
+     - +0.0017 (FF)
+     - 0
+     - 1 router violation, 0 after the repair; DRC and LVS pass
+     - SIGNOFF PASS, 28 passed (record written), then 29 passed; 56,970
+       cells; own drop VDD 1.78%, VSS 1.66%
+     - dsr8.rst
 
 Function runs (``signoff run --only``):
 
@@ -243,6 +290,12 @@ Function runs (``signoff run --only``):
        boundary cases of the 1.2 copy's bench
      - 29 of 30 and 18 of 20 (survivors 10, 96, 99; 3, 16 and 18 caught)
      - mutants4.rst
+   * - d8_function
+     - 79a048e
+     - lock, design, bench, coverage, mutants of the derivative
+     - bench 16 of 16; lines 99.38%, branches 97.83%; mutants 28 of 30, 16 of
+       20 (survivors 10, 27; 90, 97, 101, 103)
+     - mutants5.rst
    * - rel12
      - b0a3a0a
      - ``make signoff`` in a clean clone with an empty ``build/``

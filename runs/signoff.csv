@@ -14,3 +14,18 @@ altona_dsr,setup_slack_ns,0.116212
 altona_dsr,synth_cells,47019
 altona_dsr,timed_endpoints,34310
 altona_dsr,wire_length_um,287153
+altona_dsr8,bench_latency_cycles,560
+altona_dsr8,bench_px_per_kcycle,4000
+altona_dsr8,bench_update_cycles,197
+altona_dsr8,cell_area_um2,8370.57
+altona_dsr8,core_area_um2,21818.2
+altona_dsr8,die_area_um2,23148.8
+altona_dsr8,excepted_endpoints,0
+altona_dsr8,exceptions,2
+altona_dsr8,hold_slack_ns,0.001694
+altona_dsr8,period_ns,1
+altona_dsr8,power_mw,139.256
+altona_dsr8,setup_slack_ns,0.140274
+altona_dsr8,synth_cells,52566
+altona_dsr8,timed_endpoints,38374
+altona_dsr8,wire_length_um,333429

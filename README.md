@@ -65,6 +65,14 @@ configuration judges.
 | hand-off views (`views/`) equal to those just built | all | 6 of 6 (`rebuilt`) | b1d7ba5, rel12h |
 | sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, in both runs | b1d7ba5, rel12h and rel12hr (`--release`) |
 
+After the derivative's changes to the shared make fragments and the power-grid
+stage, `make signoff-1.x` at commit 534e91e on the build of rel12h (run s1x)
+passed all 18 steps without rebuilding a stage: `check-base` and
+`check-release11` equal, the ECO configuration SIGNOFF PASS (31 passed), the
+frozen design SIGNOFF PASS (29 passed). Release 1.0's power-grid stage,
+rebuilt after each later change of that stage's script, gave its database byte
+for byte (the derivative's grid rule is switched on by its settings alone).
+
 Release 1.2 is a functional ECO on the layout of release 1.1 that corrects
 design review D5, D6 and D7 (`doc/release.rst`, with the checksums of the GDS,
 netlist and parasitics). Release 1.1 (commit b5c8869) corrected D3 and D4 on
@@ -94,6 +102,83 @@ D8, a beat with both `pi_sof` and `pi_eof`, is open in the design review and
 a listed miss of the 1.2 copy. `make bench-misses` runs three lists: the
 frozen RTL's own misses, the copy's runs on the frozen RTL (which fail there,
 as they should) and the copy's own misses.
+
+## Eight-bin derivative (altona_dsr8)
+
+The derivative has release 1.2's function with eight angle bins (a step of
+1,966 units, 0.030 degree), fourteen macros and the fix of design review D8:
+a beat with both `pi_sof` and `pi_eof` inside a frame ends two frames, and the
+peak picker and `FRAMES` count both. It is a new tape-out of the same block,
+with the same ports, clocks, modes and constraints, and its own synthesis,
+floorplan, layout and sign-off. It is not released: its views and release
+notes are not made.
+
+Its source is release 1.2's copy with one patch of its own,
+`dsr8/altona_dsr8.patch` (the top's `N_BINS` default of 8, the D8 fix in the
+input unit and the peak picker, and the bench, model and case generator at
+eight bins). `make dsr8-copy` applies release 1.1's, 1.2's and the
+derivative's patches to a copy of `rtl/`, `tb/` and `model/` in
+`build/dsr8/copy` and writes its cases there, where the source can be read
+whole. `make dsr8-gds` synthesizes and lays it out in `build/dsr8/flow` with
+release 1.0's stages (`flow/config8.mk` names the copy and the build folder,
+and sets `PDN_M5_CLEAR_HALOS`), `signoff/altona_dsr8.toml` signs it off, and
+`make signoff-dsr8` runs both and the own checks. The RTL froze at commit
+79a048e, after the first full pass (run d8a), and the outline of
+191.376 x 120.960 um (23,149 um2) is a goal of its configuration.
+
+![routed layout of the derivative](runs/dsr8_small.png)
+
+Layout of the derivative (run d8c): line buffers on the west edge, eight vote
+banks in two rows of four (VB0 to VB3 north, VB4 to VB7 south) as two facing
+pairs a row, the clock pins in the gap between the pairs of the south row, and
+the line stores on the east edge.
+
+Run d8c is `make dsr8-gds` at commit 77af4bd with the route repair of
+692a8cd (`runs/dsr8.rst`), signed off at 692a8cd by `signoff run
+signoff/altona_dsr8.toml --record` (run d8c_record), which wrote the
+derivative's row of `runs/signoff.csv`; the run after it on the same build
+(run d8c_signoff) compared its figures with that row and passed.
+
+| target | limit | result | commit, run |
+|---|---|---|---|
+| sign-off (`signoff run signoff/altona_dsr8.toml`) | SIGNOFF PASS | SIGNOFF PASS, 28 passed (record written); then SIGNOFF PASS, 29 passed, record within 2% | 692a8cd, d8c_record and d8c_signoff |
+| throughput, latency, frame-gap update | at least 4000, at most 800, at most 256 | 4000, 560, 197 | 692a8cd, d8c_record |
+| angle error, clean edge, 8 bins | one bin step (1966 units) | 1147 units (0.0175 degree) | 79a048e, model test_angle_sweep |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items, 24 of 24 gate-level items (synthesis and final netlist), `double_end` among them (D8 inside a frame, after a gap, while a sequence runs and while one waits) | 692a8cd, d8c_record |
+| listed bench misses | none | none | 692a8cd, `make signoff-dsr8` step |
+| coverage | at least 90% | lines 99.38%, branches 97.83% | 79a048e, d8_function; 692a8cd, d8c_record |
+| mutants caught | 26 of 30, 14 of 20; release 1.2's 28 of 30, 17 of 20 | 28 of 30, 16 of 20 (one below release 1.2's control draw, see below) | 79a048e, d8_function; 692a8cd, d8c_record |
+| setup slack | at least 0 | +140.3 ps func SS, +4,453 ps shift SS | 692a8cd, d8c_record |
+| hold slack | at least 0 | +1.7 ps at FF, +16.6 ps at SS | 692a8cd, d8c_record |
+| final netlist against synthesis (`equiv`) | proved | 8,911 of 8,911 registers, 157 of 157 outputs, 2,044 macro inputs | 692a8cd, d8c_record |
+| routing, DRC, LVS | no new class | pass; router violations 0 after the repair of one; DRC on 52 of 260 windows | 692a8cd, d8c and d8c_record |
+| die area (goal, fixed at the RTL freeze) | at most 23,149 um2 | 191.376 x 120.960 um | 79a048e, d8a; 692a8cd, d8c_record |
+| placed cells | about 57,000 planned, at most 100,000 | 56,970 (57,048 in d8a); 52,663 synthesized | 692a8cd, d8c |
+| static drop, sign-off (`ir`) | 3% | VDD 1.43%, VSS 1.57% | 692a8cd, d8c_record |
+| static drop per rail at TT (`make dsr8-ir-report`) | block share 2.0% | VDD 1.78%, VSS 1.66% | 692a8cd, d8c |
+| M6 and M7 strap track share | at most 25% each | 23.1%, 21.8% | 692a8cd, d8c |
+| SLVT share of cells | at most 32% | 13.2% of 56,970 | 692a8cd, d8c |
+| scan chains | at most 400 flip-flops each | 32 chains, longest 281, each flushed | 692a8cd, d8c |
+| longest scan-port net | at most 60 um | 47.4 um | 692a8cd, d8c |
+| no shape above M7 in the GDS | none | pass | 692a8cd, d8c |
+| reset X-check | no unknown control output | none | 692a8cd, d8c |
+| floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | 692a8cd, d8c |
+| CI (`.ci/run`, clean clone) | near 20 min | @@CI@@ | @@CICOMMIT@@ |
+
+Open for the derivative:
+
+- The control draw of mutants catches 16 of 20, one below release 1.2's 17,
+  which the derivative was to match. The four survivors (90, 97, 101, 103)
+  change no output that the specification defines, as `runs/mutants5.rst`
+  argues from the RTL and from logs of every run; no test was added.
+- No run can give votes to frames that join a waiting sequence, since such a
+  frame is shorter than the 512 beats before the first vote (design review,
+  V4). The bench judges the score and end-bin flag of shared results of cut
+  frames with pixel content instead.
+- DRC judged 52 of the die's 260 windows in the default draw; no seed draws
+  were run.
+- The views, integration notes and release notes of the derivative (release
+  2.0) are not made.
 
 ## Releases and how they are rebuilt
 
