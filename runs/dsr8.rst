@@ -184,3 +184,13 @@ own check missed on its bad input (``make dsr8-test-own-checks``,
 Not judged: DRC ran on 52 of the die's 260 windows (the default draw), and no
 seed draw was run. The macro figures rest on the typical-only macro view and
 are estimates.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 9fdc58a beside the lock, with an empty HOME and
+the system PATH (run ci20c): 14 of 14 steps passed in 10 min 24 s. It runs the
+function checks of release 1.0 (with coverage and mutants), of the 1.2 copy and
+of the derivative (lock, design, bench, coverage, mutants) beside the
+derivative's synthesis and placement, then the derivative's ``--early`` check,
+target check and the target check's failing inputs.

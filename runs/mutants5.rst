@@ -86,7 +86,20 @@ and the D4 rule still protects the frame before.
 Not done
 --------
 
-No seed draw was run on the derivative. The argument for each survivor rests
+A seed-1 draw on the derivative (run d8_mut_s1, ``--only mutants --seed 1`` at
+commit 9fdc58a on d8c's build) caught 30 of 30 (one set aside) and 16 of 20 in
+control logic, against 26 of 30 and 18 of 20 for release 1.2's seed-1 draw
+before its three boundary cases. Its control survivors were not analysed::
+
+   98  dsr_lane.sv:183: VB[7].u_lane.h_valid stuck at 1 in 'scanning || h_valid' (bank_busy)
+   99  dsr_rs_col.sv:180: u_pass2.tail_first stuck at 0 in '(tail_left == 2'd2) && tail_first'
+   100 dsr_lane.sv:94: 'vt_h_cnt != 3'd0 || vt_v_cnt != 3'd0' stuck at 1 (VB[7].u_lane.vote_in)
+   104 dsr_grad.sv:52: u_in.px_sol stuck at 0 in 'px_sol | px_sof' (u_grad.line_start)
+
+Mutant 99 of release 1.2's seed-1 draw was argued as bad-frame only; the
+others are new to the derivative's draw and are listed without an argument.
+
+The argument for each survivor of the default draw rests
 on the RTL and on the logs of the twelve runs, not on a proof: the sign-off
 tool's prover did not settle 27 and 101, which need the reset sequence and an
 invariant between two registers.

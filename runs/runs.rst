@@ -296,6 +296,11 @@ Function runs (``signoff run --only``):
      - bench 16 of 16; lines 99.38%, branches 97.83%; mutants 28 of 30, 16 of
        20 (survivors 10, 27; 90, 97, 101, 103)
      - mutants5.rst
+   * - d8_mut_s1
+     - 9fdc58a
+     - mutants of the derivative, ``--seed 1``
+     - 30 of 30 and 16 of 20 (control survivors 98, 99, 100, 104)
+     - mutants5.rst
    * - rel12
      - b0a3a0a
      - ``make signoff`` in a clean clone with an empty ``build/``

@@ -163,14 +163,16 @@ derivative's row of `runs/signoff.csv`; the run after it on the same build
 | no shape above M7 in the GDS | none | pass | 692a8cd, d8c |
 | reset X-check | no unknown control output | none | 692a8cd, d8c |
 | floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | 692a8cd, d8c |
-| CI (`.ci/run`, clean clone) | near 20 min | @@CI@@ | @@CICOMMIT@@ |
+| CI (`.ci/run`, clean clone) | near 20 min | 14 of 14 steps, 10 min 24 s (derivative synthesis and placement, function checks of all three configurations) | 9fdc58a, ci20c |
 
 Open for the derivative:
 
 - The control draw of mutants catches 16 of 20, one below release 1.2's 17,
   which the derivative was to match. The four survivors (90, 97, 101, 103)
   change no output that the specification defines, as `runs/mutants5.rst`
-  argues from the RTL and from logs of every run; no test was added.
+  argues from the RTL and from logs of every run; no test was added. A seed-1
+  draw (no bar) caught 30 of 30 and 16 of 20; its control survivors 98, 99,
+  100 and 104 are listed without an argument.
 - No run can give votes to frames that join a waiting sequence, since such a
   frame is shorter than the 512 beats before the first vote (design review,
   V4). The bench judges the score and end-bin flag of shared results of cut
