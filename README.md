@@ -179,6 +179,9 @@ Open for the derivative:
   frames with pixel content instead.
 - DRC judged 52 of the die's 260 windows in the default draw; no seed draws
   were run.
+- No clean-clone `make signoff-dsr8` has been run. Run d8c's routing stage
+  was taken from a scratch run of the route repair, made with the settings
+  that make gives it before the rule was committed (`runs/dsr8.rst`).
 - The views, integration notes and release notes of the derivative (release
   2.0) are not made.
 
