@@ -282,7 +282,8 @@ requirements and release 1.2 before the derivative was built.
        ``altona_dsr8`` would miss by about 12%.
      - medium
      - The derivative's limits are those of ``altona_dsr`` without that goal.
-       Its own outline goal joins them at its RTL freeze.
+       Its own outline goal joins them at its RTL freeze; the specification's
+       limits for ``altona_dsr8`` now hold it (at most 23,149 um2).
      - the floorplan stage of run d8a: 191.376 x 120.960 um (23,149 um2),
        recorded in the specification (section Sizing)
    * - V2

@@ -98,3 +98,9 @@ max = 800
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 256
+
+# outline fixed at the derivative's RTL freeze: the 1.6:1 die that 50% starting utilization gave
+# (191.376 x 120.960 um, run d8a)
+[[goal]]
+figure = "die_area_um2"
+max = 23149

@@ -15,8 +15,3 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
-# outline fixed at the derivative's RTL freeze: the 1.6:1 die that 50% starting utilization
-# gave (191.376 x 120.960 um, run d8a)
-[[goal]]
-figure = "die_area_um2"
-max = 23149

@@ -124,7 +124,7 @@ release 1.0's stages (`flow/config8.mk` names the copy and the build folder,
 and sets `PDN_M5_CLEAR_HALOS`), `signoff/altona_dsr8.toml` signs it off, and
 `make signoff-dsr8` runs both and the own checks. The RTL froze at commit
 79a048e, after the first full pass (run d8a), and the outline of
-191.376 x 120.960 um (23,149 um2) is a goal of its configuration.
+191.376 x 120.960 um (23,149 um2) is a goal of the specification's limits.
 
 ![routed layout of the derivative](runs/dsr8_small.png)
 
