@@ -11,3 +11,7 @@ power_toml = signoff/altona_dsr8.power.toml
 IR_FINAL_DB = build/dsr8/flow/6_final.odb
 IR_FINAL_SPEF = build/signoff/altona_dsr8/parasitics/TT.spef
 route_repair = flow/route_repair.tcl
+# views: the derivative's cell keeps the top module's name, altona_dsr; its chains are those
+# that the clock tree stage reordered, which no later stage changes
+VIEWS_DIR = build/dsr8/views
+release_chains = $(flow_dir)/reports/scan_chains_cts.txt

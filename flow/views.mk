@@ -8,6 +8,8 @@ VIEWS_DB ?= $(flow_dir)/6_final.odb
 VIEWS_DIR ?= build/views
 VIEWS_PARASITICS ?= extraction
 VIEWS_THREADS ?= 4
+# the chains as the layout's last stage traced them
+release_chains ?= $(flow_dir)/reports/scan_chains_$(release_stage).txt
 
 views_corners = ss tt ff
 views_modes = func shift
@@ -25,7 +27,7 @@ views_run = mkdir -p $(views_reports) && /usr/bin/time -f '$(2) %e s' -o $(views
 	&& ! grep -H -E '\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(views_logs)/$(2).log
 
 views_stamp = $(stamp) $@ --scripts $(1) flow/views_common.tcl --files $(VIEWS_DB) tech/make_platform.py $(2) \
-	--settings flow/config.mk --names ASAP7_USE_VT ADDITIONAL_* --text '$(FLOW_HOME)' '$(PDK_ROOT)' $(3)
+	--settings $(flow_settings) --names ASAP7_USE_VT ADDITIONAL_* --text '$(FLOW_HOME)' '$(PDK_ROOT)' $(3)
 
 views_libs = $(foreach corner,$(views_corners),$(VIEWS_DIR)/altona_dsr_$(corner).lib)
 views_spefs = $(foreach corner,$(views_corners),$(VIEWS_DIR)/altona_dsr_$(corner).spef)
@@ -37,10 +39,10 @@ views_timing = $(foreach mode,$(views_modes),$(foreach corner,$(views_corners),$
 views: $(VIEWS_DIR)/altona_dsr.lef $(VIEWS_DIR)/altona_dsr.v $(views_libs) $(views_spefs) $(views_sdcs) \
 	$(views_timing) $(views_reports)/power_func_tt.txt $(VIEWS_DIR)/altona_dsr_scan_chains.txt
 
-# scan chains as the last ECO stage left them
+# scan chains as the last stage that traced them left them
 $(VIEWS_DIR)/altona_dsr_scan_chains.txt: $(VIEWS_DB)
 	mkdir -p $(VIEWS_DIR)
-	cp $(flow_dir)/reports/scan_chains_$(release_stage).txt $@
+	cp $(release_chains) $@
 
 # one corner alone: its Liberty, parasitics and timing reports
 $(foreach corner,$(views_corners),$(eval views-$(corner): $(VIEWS_DIR)/altona_dsr_$(corner).lib \

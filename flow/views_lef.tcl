@@ -64,9 +64,24 @@ foreach term [$block getBTerms] {
 }
 
 # A window must uncover no metal of another net. The windows lie outside the core, so
-# only shapes that leave it are compared. A via is compared on every layer.
+# only shapes that leave it are compared. A via is compared on the two metals it joins.
 proc outside_core { x0 y0 x1 y1 } {
   return [expr { $x0 < [$::core xMin] || $y0 < [$::core yMin] || $x1 > [$::core xMax] || $y1 > [$::core yMax] }]
+}
+
+proc via_layers { via } {
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc shape_layers { shape } {
+  if { ![$shape isVia] } {
+    return [list [[$shape getTechLayer] getName]]
+  }
+  set via [$shape getTechVia]
+  if { $via == "NULL" } {
+    set via [$shape getVia]
+  }
+  return [via_layers $via]
 }
 # dbWire getShape returns an empty shape in this OpenROAD, so the shapes are walked path
 # by path
@@ -83,8 +98,7 @@ foreach net [$block getNets] {
       while { [$paths getNextShape $path_shape] } {
         set shape [$path_shape cget -shape]
         if { [outside_core [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
-          set layer [expr { [$shape isVia] ? "" : [[$shape getTechLayer] getName] }]
-          lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          lappend shapes [list [shape_layers $shape] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
       }
     }
@@ -92,15 +106,23 @@ foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if { [outside_core [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
-        set layer [expr { [$box isVia] ? "" : [[$box getTechLayer] getName] }]
-        lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if { [$box isVia] } {
+          set via [$box getTechVia]
+          if { $via == "NULL" } {
+            set via [$box getBlockVia]
+          }
+          set layers [via_layers $via]
+        } else {
+          set layers [list [[$box getTechLayer] getName]]
+        }
+        lappend shapes [list $layers [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
   foreach entry $shapes {
-    lassign $entry layer x0 y0 x1 y1
+    lassign $entry layers x0 y0 x1 y1
     dict for {window_layer layer_windows} $windows {
-      if { $layer != "" && $layer != $window_layer } {
+      if { $window_layer ni $layers } {
         continue
       }
       foreach window $layer_windows {

@@ -79,17 +79,20 @@ release_line() {
   esac
 }
 
-# The eight-bin derivative: its own synthesis, layout, sign-off and own checks. A flat run
-# of about 20 GB, so it follows the 1.x line rather than running beside it.
+# The eight-bin derivative, release 2.0: its own synthesis, layout, views, sign-off and own
+# checks. A flat run of about 20 GB, so it runs ahead of the 1.x line rather than beside it.
 derivative() {
   local db=build/dsr8/flow/6_final.odb
   step dsr8-gds make --no-print-directory dsr8-gds
+  step dsr8-views make --no-print-directory -j "$jobs" dsr8-views
   step dsr8-signoff signoff_pass signoff/altona_dsr8.toml build/signoff/altona_dsr8 "${SIGNOFF_CORES:-10}"
   step dsr8-targets make --no-print-directory dsr8-check-targets
   step dsr8-layers make --no-print-directory check-layers GDS=build/dsr8/flow/6_final.gds
   step dsr8-scan-flush make --no-print-directory dsr8-scan-flush CHECK_DB=$db SCAN_REPORT=build/dsr8/flow/reports/scan_chains_cts.txt
   step dsr8-reset-xcheck make --no-print-directory dsr8-reset-xcheck CHECK_DB=$db
   step dsr8-vt-mix make --no-print-directory dsr8-vt-mix CHECK_DB=$db
+  step dsr8-check-abstract make --no-print-directory -j "$jobs" dsr8-check-abstract
+  step dsr8-test-abstract make --no-print-directory dsr8-test-abstract
   step dsr8-ir-report make --no-print-directory dsr8-ir-report
   step dsr8-pictures make --no-print-directory dsr8-pictures PICTURE_DB=$db
   echo "=== dsr8-bench-misses"
@@ -104,7 +107,7 @@ derivative() {
 
 # all, or one product alone: 1.x or dsr8
 case "${1:-all}" in
-  all) release_line; derivative ;;
+  all) derivative; release_line ;;
   1.x) release_line ;;
   dsr8) derivative ;;
   *) echo "unknown product $1"; exit 2 ;;
