@@ -15,3 +15,32 @@ synth = "$flow/1_synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+
+# hand-off views, committed in views/altona_dsr8 and written by make dsr8-views
+[[rebuilt]]
+built = "build/dsr8/views/altona_dsr.lef"
+committed = "views/altona_dsr8/altona_dsr.lef"
+
+[[rebuilt]]
+built = "build/dsr8/views/altona_dsr_ss.lib"
+committed = "views/altona_dsr8/altona_dsr_ss.lib"
+
+[[rebuilt]]
+built = "build/dsr8/views/altona_dsr_tt.lib"
+committed = "views/altona_dsr8/altona_dsr_tt.lib"
+
+[[rebuilt]]
+built = "build/dsr8/views/altona_dsr_ff.lib"
+committed = "views/altona_dsr8/altona_dsr_ff.lib"
+
+[[rebuilt]]
+built = "build/dsr8/views/altona_dsr_func.sdc"
+committed = "views/altona_dsr8/altona_dsr_func.sdc"
+
+[[rebuilt]]
+built = "build/dsr8/views/altona_dsr_shift.sdc"
+committed = "views/altona_dsr8/altona_dsr_shift.sdc"
+
+[[rebuilt]]
+built = "build/dsr8/views/altona_dsr_scan_chains.txt"
+committed = "views/altona_dsr8/altona_dsr_scan_chains.txt"
