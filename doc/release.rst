@@ -1,6 +1,195 @@
 Altona-DSR releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is the eight-bin derivative of the block (level ``altona_dsr8``),
+commit a96c557: release 1.2's function with eight angle bins, fourteen macros
+and the fix of design review D8, synthesized and laid out anew on an outline
+of its own. From a clean clone of that commit with an empty ``build/``, ``make
+signoff`` (run rel20, 2 hours 52 minutes) built both products, release 2.0 first:
+its copy, synthesis, layout, views, sign-off and own checks, then release
+1.2 as before. All 31 steps passed, and the listed bench miss of the 1.2
+copy (D8) failed as listed. Release 1.2's DEF, netlist, parasitics and views
+were byte for byte those of its release run rel12h, and its two sign-offs
+ended SIGNOFF PASS with 31 and 29 passed. Release 2.0's configuration ended::
+
+   SIGNOFF PASS altona_dsr8: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and on the same build ``signoff run signoff/altona_dsr8.toml --release`` (run
+rel20r) ended ``SIGNOFF PASS altona_dsr8: 30 passed``. In both, ``record``
+passed 17 of 17 against the row that run d8c_record wrote. Of the 93 figures
+of the report only the RTL simulation time differs from d8c's, so no new row
+was recorded.
+
+Function against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 2.0
+   * - angle bins, step
+     - 6, 2752 or 2753 units (0.042 degree)
+     - 8, 1966 units (0.030 degree), over the same -0.105 to 0.105 degree
+   * - angle error, clean edge (model sweep)
+     - 1474 units (0.0225 degree)
+     - 1147 units (0.0175 degree)
+   * - vote lanes, banks, macros
+     - 6, 6, 12
+     - 8, 8, 14
+   * - ``ID`` register
+     - 0x44535206
+     - 0x44535208
+   * - ``res_valid`` after a frame's end, waiting frame, latest
+     - 195, 189 after the running one, 384 cycles
+     - 197, 191 after the running one, 388 cycles
+   * - a beat with both ``pi_sof`` and ``pi_eof`` inside a frame (D8)
+     - one frame end, one shared result
+     - two frame ends, both counted
+   * - pixel latency, throughput, ports, registers, constraints
+     - 560 cycles, 4 pixels a cycle
+     - unchanged
+
+The angle is interpolated about eight bins, so the reported angle, and the
+deskewed pixels that follow from it, differ from release 1.2's for the same
+stream.
+
+Build of 2.0
+~~~~~~~~~~~~
+
+The source is release 1.2's copy with the patch ``dsr8/altona_dsr8.patch``;
+``make dsr8-copy`` writes it whole to ``build/dsr8/copy``. The layout is made
+by release 1.0's stages with the derivative's settings (``flow/config8.mk``):
+the outline follows from 50% starting utilization at 1.6:1, the M5 pairs of
+the core grid step clear of the macro halos in 0.144 um steps
+(``PDN_M5_CLEAR_HALOS``), and the router's last violation is repaired by
+``flow/route_repair.tcl``, which routes the nets within 3 um of it again (in
+rel20 the detailed route left one M3 spacing violation and the repair left
+none). The RTL froze at 79a048e.
+
+The signed-off layout of run d8c had taken its routing stage from a scratch
+run of the repair. Release 2.0's clean build gave the same layout: its
+DEF, netlist and parasitics are byte for byte d8c's and those of run rel20a
+(``make dsr8-gds`` in a clean clone of 4aa9877), so the difference lay only
+in how d8c's routing stage was made. The GDS differs from build to build in
+the time stamps of its structures alone.
+
+Results of 2.0
+~~~~~~~~~~~~~~
+
+Sign-off figures of rel20 beside release 1.2's (run rel12h):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 2.0
+   * - die
+     - 180.144 x 114.480 um
+     - 191.376 x 120.960 um
+   * - placed cells, synthesized cells
+     - 51,364
+     - 56,970, 52,663
+   * - setup slack, ``func`` SS, ``shift`` SS
+     - +116.2 ps, +4,529 ps
+     - +140.3 ps, +4,453 ps
+   * - hold slack, FF and SS
+     - +4.4 ps, +27.0 ps
+     - +1.7 ps, +16.6 ps
+   * - static drop per rail at TT (``make ir-report``)
+     - VDD 1.80%, VSS 1.87%
+     - VDD 1.78%, VSS 1.66% (``signoff ir``: 1.57%)
+   * - M6 and M7 strap share of tracks
+     - 23.6%, 21.6%
+     - 23.1%, 21.8%
+   * - SLVT share of cells
+     - 13.4%
+     - 13.2%
+   * - abstract against flat timing
+     - 874 arcs a corner, 0.00 ps
+     - 874 arcs a corner, 0.00 ps
+   * - scan chains
+     - 32, longest 259, all flushed
+     - 32, longest 281, all flushed
+   * - power, workload at TT
+     - 121.0 mW
+     - 139.3 mW
+   * - bench, gate-level runs
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+   * - coverage, lines and branches
+     - 99.38%, 97.80%
+     - 99.38%, 97.83%
+   * - mutants, default draw
+     - 28 of 30, 17 of 20
+     - 28 of 30, 16 of 20
+
+DRC judges 52 of the die's 260 windows in a run. The default draw of rel20
+and eight ``--only drc --seed`` draws on rel20's GDS (seeds 37, 31, 3, 9,
+35, 5, 2 and 11, chosen from the windows that each seed draws) all passed,
+with no marker beyond the classes that stock blocks show. Together they
+judged 219 of the 260 windows (84.2% of the die); the other 41, listed in
+``runs/release20.rst``, were not checked on this release.
+
+Open items of 2.0
+~~~~~~~~~~~~~~~~~
+
+- The control draw of mutants catches 16 of 20 against release 1.2's 17. The
+  survivors 90, 97, 101 and 103 change no output that the specification
+  defines (``runs/mutants5.rst``), and the seed-1 draw's 98, 100 and 104 are
+  argued likewise (``runs/mutants6.rst``); none is proved.
+- Frames that join a waiting sequence cannot carry votes (design review V4),
+  so the score of a shared result is judged only at 0.
+- Hold slack at FF is +1.7 ps, thinner than release 1.2's +4.4 ps.
+- DRC did not judge 41 of the 260 windows, most of them at the line-buffer
+  and line-store macros.
+- As in release 1.2, the timing views carry the latest clock-to-output only,
+  and the macro's typical-only abstract view makes macro figures estimates.
+
+Files of 2.0
+~~~~~~~~~~~~
+
+Build products of run rel20; text views committed in ``views/altona_dsr8/``.
+SPEF sums are taken without the ``*DATE`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/dsr8/flow/6_final.gds``
+     - ``5f3d380ecc65df3d52e443fba532a90639cab5bb514658a74705e1cb05a99c29``
+       (it changes with every build, in the dates of its structures; with
+       those set to zero it is
+       ``796b7699628388d7858ea9e0c60b2f760a0ccf1be00366b464c30a27ed8cc8da``
+       in d8c, rel20a and rel20)
+   * - ``build/dsr8/flow/6_final.def``
+     - ``79b35cd38bf10bdc90d6787f774ba8401a140e1383bfcad17788975f91ac5e41``
+   * - ``build/dsr8/views/altona_dsr.v``
+     - ``a6bf96036880c5fc7a4ed7fe7567313e4cf677ecfc7451860d6e084f049a2600``
+   * - ``build/dsr8/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``5fd5fdf6ebebc0024d0221a6db367f527b65c9e2ed10b15ab3b517311fa0c17a``
+       (one extraction, three copies)
+   * - ``views/altona_dsr8/altona_dsr.lef``
+     - ``27414051293dc9e8fb919e19e90066c892e417b9a680932586b9a4c3bf52cb1f``
+   * - ``views/altona_dsr8/altona_dsr_ss.lib``
+     - ``47c2f9eb137c44dcd1e887c94403912c94085b883aa61322cba5e92a9c87442b``
+   * - ``views/altona_dsr8/altona_dsr_tt.lib``
+     - ``b0d9ec2a3c58d4dbcea455476e46ee7265ddeb16676357b71589096d0b364bca``
+   * - ``views/altona_dsr8/altona_dsr_ff.lib``
+     - ``897681e76a26f4967aa0615bc55b2da7dcca2a9cfd1d4e5b3b368ec175dde6ea``
+   * - ``views/altona_dsr8/altona_dsr_func.sdc``
+     - ``635da1a78414975b4f63395fe3340ac774cafa26fdcc1edace4da2de71c30843``
+   * - ``views/altona_dsr8/altona_dsr_shift.sdc``
+     - ``0a2507040fa5ca56d137f379e50dd7bf7c45729e14169e2ce041ebeae21f35f7``
+   * - ``views/altona_dsr8/altona_dsr_scan_chains.txt``
+     - ``2bf57abab52622164c1eb8c5f5baeae678cdff9d2551bfa1027263d594673f38``
+
 Release 1.2
 -----------
 

@@ -109,7 +109,7 @@ source, with the same ports and register map:
    * - release 1.2
      - ``altona_dsr``
      - 6
-   * - the eight-bin derivative (altona_dsr8)
+   * - the eight-bin derivative (altona_dsr8), release 2.0
      - ``altona_dsr8``
      - 8
 

@@ -227,6 +227,29 @@ Runs
      - SIGNOFF PASS, 28 passed (record written), then 29 passed; 56,970
        cells; own drop VDD 1.78%, VSS 1.66%
      - dsr8.rst
+   * - rel20a
+     - 4aa9877
+     - ``make dsr8-gds`` in a clean clone with an empty ``build/``
+     - not timed
+     - 0
+     - not timed
+     - 0
+     - 1 router violation, 0 after the repair stage
+     - DEF byte for byte d8c's; its views committed in a96c557
+     - release20.rst
+   * - rel20, rel20r
+     - a96c557
+     - ``make signoff`` in a clean clone with an empty ``build/``, both
+       products, then ``--release`` on the derivative
+     - +0.140 (SS)
+     - 0
+     - +0.0017 (FF)
+     - 0
+     - 1 router violation, 0 after the repair stage; DRC and LVS pass
+     - 31 of 31 steps, 2 h 52 min; SIGNOFF PASS altona_dsr8, 30 passed
+       (``rebuilt`` 7 of 7), and ``--release`` 30 passed; release 1.2's
+       sign-offs 31 and 29 passed, its files equal to rel12h's
+     - release20.rst
 
 Function runs (``signoff run --only``):
 
@@ -309,3 +332,26 @@ Function runs (``signoff run --only``):
        ``5_patch12`` failed in detailed routing (DRT-1231), so gds, views and
        the ECO sign-off failed
      - release12_frozen.rst
+   * - d8_function23
+     - bca2314
+     - lock, design, bench, coverage, mutants of the derivative, with the
+       new ``restart`` frames and the output marker check
+     - bench 16 of 16; lines 99.38%, branches 97.83%; mutants 28 of 30, 16
+       of 20 (survivors as d8_function)
+     - mutants6.rst
+   * - d8_mut23_s1
+     - bca2314
+     - mutants of the derivative, ``--seed 1``
+     - 30 of 30 and 17 of 20 (99 caught; 98, 100, 104 argued)
+     - mutants6.rst
+   * - ci23a, ci23b
+     - 4aa9877, a96c557
+     - ``.ci/run`` in clean clones beside the lock, empty HOME
+     - 14 of 14 steps each, 11 min 19 s and 9 min 50 s
+     - release20.rst
+   * - rel20 DRC draws
+     - a96c557
+     - ``--only drc --seed N`` on the GDS of rel20, seeds 37, 31, 3, 9, 35,
+       5, 2, 11
+     - all pass, 0 violations; with the default draw 219 of 260 windows
+     - release20.rst
