@@ -69,11 +69,11 @@ Open for release 2.0:
 - The control draw of mutants catches 16 of 20, one below release 1.2's 17,
   which the derivative was to match. The four survivors (90, 97, 101, 103)
   change no output that the specification defines, as `runs/mutants5.rst`
-  argues from the RTL and from logs of every run; no test can catch them. The
+  argues from the RTL and from logs of every run, so no test was added. The
   seed-1 draw's survivors 98, 100 and 104 are argued in `runs/mutants6.rst`,
   from the RTL and the logs, not proved.
 - Mutant 99 is caught on the reading that a bad frame's output markers are
-  defined (interface, section Pixel output). Release 1.2's copy has the same
+  defined (Altona-DSR interface, section Pixel output). Release 1.2's copy has the same
   expression, and its record argues it as changing only a bad frame's output;
   its bench was not changed.
 - No run can give votes to frames that join a waiting sequence, since such a
