@@ -1,5 +1,8 @@
 # stage fragments: synthesis in flow/synth.mk, floorplan to placement in
 # flow/pnr.mk, clock tree to GDS in flow/backend.mk, own checks in flow/checks.mk
+ifeq ($(PRODUCT),dsr6)
+include flow/dsr6.mk
+endif
 ifeq ($(PRODUCT),dsr8)
 include flow/dsr8.mk
 endif
@@ -10,10 +13,16 @@ endif
 -include flow/views.mk
 include tests/misses.mk
 
-.PHONY: ci signoff signoff-1.x signoff-dsr8 bench model-test dsr8-copy
+.PHONY: ci signoff signoff-dsr6 signoff-dsr8 bench model-test dsr6-copy dsr8-copy
 
-# the eight-bin derivative: dsr8-TARGET makes TARGET in build/dsr8 (make dsr8-place)
+# release 1.3 and the eight-bin derivative: dsr6-TARGET and dsr8-TARGET make TARGET in
+# build/dsr6 and build/dsr8 (make dsr8-place)
+dsr6-copy: build/dsr6/copy/design.json
+
 dsr8-copy: build/dsr8/copy/design.json
+
+dsr6-%: dsr6-copy
+	$(MAKE) --no-print-directory PRODUCT=dsr6 $*
 
 dsr8-%: dsr8-copy
 	$(MAKE) --no-print-directory PRODUCT=dsr8 $*
@@ -26,8 +35,8 @@ ci:
 signoff:
 	scripts/signoff_all.sh all
 
-signoff-1.x:
-	scripts/signoff_all.sh 1.x
+signoff-dsr6:
+	scripts/signoff_all.sh dsr6
 
 signoff-dsr8:
 	scripts/signoff_all.sh dsr8

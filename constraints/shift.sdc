@@ -26,9 +26,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
-# scan_en is held high in shift, which selects the scan input of every scan
-# flip-flop, opens every clock gate and holds the macro enables low
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is timed as a signal of the tester clock, not held, since a scan test
+# switches it between the shift and the capture cycles. High, it selects the
+# scan input of every scan flip-flop, opens every clock gate and holds the macro
+# enables low, so this mode times the shift paths, the capture paths and the
+# paths from scan_en to those pins.
 
 # outside drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

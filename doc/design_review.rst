@@ -253,12 +253,36 @@ Later findings
        ``FRAMES`` counts one, so later frame numbers fall one behind. Found by
        reading the RTL while fixing D7.
      - low
-     - Fixed in the eight-bin derivative (altona_dsr8). The input unit reports
-       the second end in the same cycle, and the peak picker queues the
-       one-beat frame behind the cut one and counts both. Open in the 1.x line,
-       since the fix needs wider counts in the peak picker, beyond the 1.2 ECO.
-     - ``test=double_end`` on the derivative's RTL and final netlist (run
-       d8a); a listed miss of ``make bench-misses`` on the 1.2 copy
+     - Fixed in both products, in the eight-bin derivative (altona_dsr8) from
+       its first pass and in release 1.3. The input unit reports the second end
+       in the same cycle, and the peak picker queues the one-beat frame behind
+       the cut one and counts both.
+     - ``test=double_end`` on the RTL and final netlist of both products (runs
+       r13a and r21a)
+   * - D9
+     - A reseed was taken when the next gap sequence started, not at the next
+       frame end. A reseed accepted one ``clk`` edge after the edge that took a
+       frame's last beat acted at that frame's end, where a settings write of
+       the same edge waits for the next copy, and a frame end that waited
+       behind a running sequence took every reseed of its wait, with the
+       ``POS`` copied before it.
+     - medium
+     - The peak picker binds a reseed to the first frame end that reaches it
+       after the command, and keeps it with a frame end that waits. The
+       interface gives the boundary beside that of the settings copy.
+     - reseeds at the last beat's edge, one edge after it and during a waiting
+       sequence in the bench, on the RTL and final netlist of both products
+       (runs r13a and r21a)
+   * - D10
+     - ``scan_en`` was held by case analysis in both modes, so its paths to
+       the scan flip-flops, the clock gates' test enables and the macro
+       enables were timed in no mode, and the timing views gave it no arc.
+     - medium
+     - The ``shift`` mode times ``scan_en`` as a signal of the tester clock
+       with its 5 ns budget, and the timing views are written with it free,
+       so they carry its setup and hold arcs.
+     - setup and hold of ``scan_en`` at SS and FF in the sign-off's ``shift``
+       mode, and its arcs in the views (runs r13a and r21a)
 
 Findings on the derivative's plan
 ---------------------------------
@@ -294,8 +318,8 @@ requirements and release 1.2 before the derivative was built.
      - CI keeps the 1.x function checks, adds the derivative's ``lock``,
        ``design``, ``bench`` and mutants (coverage from its RTL freeze), and runs
        the flow through global placement, ``--early`` and the target check with
-       its failing inputs on the derivative only. ``check-base`` and
-       ``check-release11`` in ``make signoff`` guard the 1.x layouts.
+       its failing inputs on the derivative only. ``make signoff`` lays out
+       both products.
      - ``make dsr8-check-targets`` and ``dsr8-test-targets`` in CI
    * - V3
      - (a) "A beat with both markers ends two frames" over-counts when the beat

@@ -6,10 +6,9 @@ pixel streams, the results, the register port and its registers, the test
 ports, and the outcome wherever two requests meet on one address or resource.
 The function behind them is in the specification.
 
-Two products have these ports: release 1.2 (``N_BINS`` = 6) and the eight-bin
-derivative (altona_dsr8, ``N_BINS`` = 8). They differ at the ports in the ``ID``
-register, in the result times and in the frame ends of a beat that carries both
-``pi_sof`` and ``pi_eof``.
+Two products have these ports: release 1.3 (``N_BINS`` = 6) and the eight-bin
+derivative (altona_dsr8, ``N_BINS`` = 8). They differ at the ports only in the
+``ID`` register and in the result times.
 
 Ports
 -----
@@ -183,7 +182,7 @@ and frames that end while one sequence runs and another waits share one result
    :header-rows: 1
 
    * - ``res_valid``
-     - release 1.2
+     - release 1.3
      - the eight-bin derivative (altona_dsr8)
    * - after the end of a frame with no running sequence
      - 195 cycles
@@ -220,7 +219,7 @@ their values through a register reset and are cleared by a core reset.
      - ``ID``
      - RO
      - [31:8] 0x445352, [7:0] ``N_BINS``
-     - 0x44535206 in release 1.2, 0x44535208 in the eight-bin derivative
+     - 0x44535206 in release 1.3, 0x44535208 in the eight-bin derivative
        (altona_dsr8)
      - block identifier
    * - 0x04
@@ -363,9 +362,13 @@ Requests that meet
        the new ones
    * - ``clear_status`` and a status event in the same cycle
      - the event is kept (it is set after the clear)
-   * - ``reseed`` written during a frame
-     - the next frame after the following frame end takes its windows from
-       ``POS``
+   * - ``reseed`` and the end of a frame
+     - a ``reseed`` accepted at or before the ``clk`` edge that takes the
+       frame's last beat (or the ``pi_sof`` beat that cuts it) acts at that
+       frame's end, so the next frame votes in windows from ``POS``; a later
+       one acts at the next frame end. A frame end that waits for a running
+       sequence keeps the ``reseed`` bound to it, and one accepted during the
+       wait acts at the next frame end
    * - two updates of one bank word at distance 1, 2 or 3 cycles
      - both are counted (forwarding in the bank pipeline)
    * - an H and a V update in one beat
@@ -377,13 +380,10 @@ Requests that meet
    * - a marker error
      - the frame is bad; the next well-formed frame is correct
    * - ``pi_sof`` and ``pi_eof`` on one beat inside a frame
-     - in the eight-bin derivative (altona_dsr8) two frames end in that cycle,
-       first the cut frame and then the one-beat frame, and ``FRAMES`` counts
-       both. In release 1.2 one frame end is seen, the two frames share one
-       result and ``FRAMES`` counts one (design review, D8, open in the 1.x
-       line)
+     - two frames end in that cycle, first the cut frame and then the one-beat
+       frame, and ``FRAMES`` counts both
    * - ``pi_sof`` and ``pi_eof`` on one beat after a frame gap
-     - one one-beat frame with one end, in both products
+     - one one-beat frame with one end
    * - core reset alone in mid-traffic
      - see the specification; the register port keeps working
    * - register reset alone in mid-traffic

@@ -106,17 +106,15 @@ source, with the same ports and register map:
    * - product
      - sign-off level
      - ``N_BINS`` (default of the top level)
-   * - release 1.2
+   * - release 1.3
      - ``altona_dsr``
      - 6
-   * - the eight-bin derivative (altona_dsr8), release 2.0
+   * - the eight-bin derivative (altona_dsr8), release 2.1
      - ``altona_dsr8``
      - 8
 
-The derivative has the function of release 1.2 with one change, the frame ends
-of a beat that carries both ``pi_sof`` and ``pi_eof`` (section Peak picker).
-The formulas below hold for a general ``N_BINS``, and every figure that depends
-on it is given for both products.
+Both products have the same function. The formulas below hold for a general
+``N_BINS``, and every figure that depends on it is given for both products.
 
 Angles and units
 ----------------
@@ -145,7 +143,7 @@ nearest unit. The bins are, in units with degrees in parentheses:
    :header-rows: 1
 
    * - ``k``
-     - release 1.2
+     - release 1.3
      - the eight-bin derivative (altona_dsr8)
    * - 0
      - -6881 (-0.105)
@@ -395,7 +393,7 @@ so ``D`` and ``W`` depend on ``N_BINS``:
    :header-rows: 1
 
    * - figure
-     - release 1.2
+     - release 1.3
      - the eight-bin derivative (altona_dsr8)
    * - ``D``, from a frame's end to its ``res_valid`` with no running sequence
      - 195
@@ -426,11 +424,7 @@ A beat that carries both ``pi_sof`` and ``pi_eof`` inside a frame ends two
 frames in its cycle: the frame that it cuts, and then the one-beat frame that it
 starts, which waits behind the first. The input unit reports both ends in that
 cycle, and the peak picker and ``FRAMES`` count both. The same beat after a frame
-gap, when no frame is open, is one one-beat frame with one end. The eight-bin
-derivative (altona_dsr8) behaves as described. In release 1.2 the input unit
-reports one end for such a beat inside a frame, so the two frames share one
-result, ``FRAMES`` counts one and the numbers of later frames fall one behind.
-This stays open in the 1.x line (design review, D8).
+gap, when no frame is open, is one one-beat frame with one end.
 
 The best bin ``k*`` is the smallest ``k`` with the largest score ``S* =
 score_k*``. The frame is accepted when all of these hold:
@@ -471,8 +465,9 @@ When the frame is rejected, the accepted angle, the accepted offsets and the
 windows stay as they were, so a blank frame or a bad frame never moves the
 windows off the street edges. The banks are still scanned and cleared.
 
-After a core reset, and at the frame end that follows a reseed command, the
-windows come from the settings: ``base_H = clamp(POS_H - 128, 0, 3840)`` and
+After a core reset, and at the first frame end that follows a reseed command,
+the windows come from the settings (the interface, section Requests that meet,
+gives the edge that divides two frame ends): ``base_H = clamp(POS_H - 128, 0, 3840)`` and
 ``base_V = clamp(POS_V - 128, 0, 3840)``. The accepted angle and offsets are 0
 after a core reset.
 
@@ -506,7 +501,7 @@ each point from a fresh reset. The worst errors of the reported angle are:
      - 0.0200
      - -0.0850
    * - 6
-     - release 1.2
+     - release 1.3
      - 2752 or 2753
      - 1474
      - 0.0225
@@ -653,7 +648,7 @@ Memories
 
 The memories are ``fakeregfile_128x64`` macros of the ASAP7 kit (1R1W, 128 words
 of 64 bits, 8.36 x 33.6 um, all pins on the left edge on M4), twelve in release
-1.2 and fourteen in the eight-bin derivative (altona_dsr8). Only ``dsr_mem_1r1w``
+1.3 and fourteen in the eight-bin derivative (altona_dsr8). Only ``dsr_mem_1r1w``
 names the macro. It ties the write mask to all ones and holds the read and write
 enables low while ``scan_en`` is high. The macro has a typical timing view only,
 so it is timed with a 10% derate.
@@ -663,7 +658,7 @@ so it is timed with a 10% derate.
 
    * - use
      - access
-     - release 1.2
+     - release 1.3
      - the eight-bin derivative (altona_dsr8)
    * - gradient line buffers, rows ``y - 1`` and ``y - 2``
      - one line of 1,024 pixels each
@@ -782,7 +777,7 @@ scan pins are on the south edge.
    :header-rows: 1
 
    * - outline
-     - releases 1.0 to 1.2
+     - releases 1.0 to 1.3
      - the eight-bin derivative (altona_dsr8)
    * - synthesized cells and macros
      - 6,301.6 and 3,370.8 um2
@@ -820,7 +815,7 @@ cells and macros at the same density, not thirds:
      - VB0 to VB(N_BINS-1) in a north and a south row along the core edges,
        pins facing a channel that holds the lane's bank pipeline (facing pairs
        share a channel). The north row takes the first half of the banks,
-       rounded up: VB0 to VB2 north and VB3 to VB5 south in release 1.2, VB0 to
+       rounded up: VB0 to VB2 north and VB3 to VB5 south in release 1.3, VB0 to
        VB3 north and VB4 to VB7 south in the eight-bin derivative (altona_dsr8)
    * - east
      - the three resampler passes and the output registers beside the east
@@ -873,7 +868,7 @@ Sizing
 plan's rule: the value whose placed cell count plus 7,500 cells for the clock
 tree and hold repair comes nearest 50,000. At the first placement the design
 had 53,928 placed cells with 8 bins and about 3,100 placed cells a lane, which
-gives about 61,400 for 8 bins, 58,300 for 7 and 55,200 for 6. Release 1.2
+gives about 61,400 for 8 bins, 58,300 for 7 and 55,200 for 6. The 1.x line
 therefore has 6 bins, with 12 macros, and the bins step by 0.042 degree. The
 eight-bin derivative (altona_dsr8) has 8 bins, with 14 macros and a step of
 0.030 degree. Throughput and latency do not depend
@@ -883,7 +878,7 @@ on ``N_BINS``.
    :header-rows: 1
 
    * - figure
-     - release 1.2
+     - release 1.3
      - the eight-bin derivative (altona_dsr8)
    * - vote lanes and banks
      - 6
@@ -962,7 +957,7 @@ unit, in cells of the synthesized netlist:
    :header-rows: 1
 
    * - unit
-     - release 1.2
+     - release 1.2's copy
      - the eight-bin derivative (altona_dsr8)
      - difference
    * - vote lanes (``dsr_lane``)

@@ -213,7 +213,7 @@ estimate_parasitics -placement
 source [file dirname [info script]]/hold_classes.tcl
 set summary $reports/cts.txt
 file delete $summary
-set_false_path -hold -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_case_analysis [get_ports scan_en]
 hold_classes "after the tree, chains as stitched at placement, scan_en free" $summary $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
@@ -237,11 +237,11 @@ close $out
 
 # repair at both corners
 # scan_en is freed for the electrical repair and for hold, so that its tree is built and
-# the shift paths from chain to chain get their hold buffers. Its own hold paths are cut:
-# it is constant in either mode, and those paths fail setup at the functional period,
-# which stalls the hold repair.
+# the shift paths from chain to chain and its own paths get their hold buffers. Its own
+# setup paths are cut here: the shift mode times them at the tester clock, and at the
+# functional period they would hold back the hold repair.
 # Hold endpoints are classed before the repair with scan_en free, as the repair sees them.
-set_false_path -hold -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_case_analysis [get_ports scan_en]
 set hold_before [hold_classes "after the tree, before repair, scan_en free" $summary $::env(HOLD_MARGIN)]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -1,4 +1,4 @@
-# The eight-bin derivative (level altona_dsr8): release 1.2's copy with its own patch,
+# The eight-bin derivative (level altona_dsr8): release 1.3's copy with its own patch,
 # synthesized and laid out from scratch in build/dsr8 by the same stages as release 1.0.
 flow_dir = build/dsr8/flow
 flow_config = flow/config8.mk

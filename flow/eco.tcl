@@ -70,7 +70,7 @@ foreach {from to} {clk s_axi_aclk s_axi_aclk clk} {
 foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/5_route.spef
 }
-set_false_path -hold -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 timing_summary "routed, extracted" $summary
 unset_case_analysis [get_ports scan_en]
 set hold_routed [hold_classes "routed, extracted, scan_en free" $summary $::env(ECO_HOLD_MARGIN)]

@@ -51,6 +51,13 @@ set column_grid 0.432
 set margin 2.16
 set core_height [snap [expr { $target_width / $aspect }] $row_grid]
 set core_width [snap $target_width $column_grid]
+
+# A later release of a product keeps the outline that its first release froze.
+if { [info exists ::env(FLOOR_CORE_SIZE)] } {
+  lassign $::env(FLOOR_CORE_SIZE) core_width core_height
+  puts [format "frozen core %.3f x %.3f um, %.3f x %.3f um from the area" $core_width $core_height \
+    [snap $target_width $column_grid] [snap [expr { $target_width / $aspect }] $row_grid]]
+}
 initialize_floorplan \
   -die_area [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]] \
   -core_area [list $margin $margin [expr { $margin + $core_width }] [expr { $margin + $core_height }]] \

@@ -32,7 +32,7 @@ foreach {from to} {clk s_axi_aclk s_axi_aclk clk} {
 }
 
 # repair on the global routes, where setup fails or hold lacks its margin
-# scan_en is freed for hold, with its own hold paths cut, as in the clock tree stage.
+# scan_en is freed for hold, with its own setup paths cut, as in the clock tree stage.
 # Extraction takes up to 14 ps of hold from the global-route estimate, and up to 18 ps
 # on the paths between clk and s_axi_aclk: these share no clock path, so the errors of
 # the two trees add up. Those paths are repaired with HOLD_CROSSING_MARGIN more
@@ -63,7 +63,7 @@ if { ![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc -> clo
   utl::error FLW 43 "no hold uncertainty for all clocks in $::env(SDC_FILE)"
 }
 
-set_false_path -hold -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 unset_case_analysis [get_ports scan_en]
 set hold_global [hold_classes "global route, before repair, scan_en free" $summary $::env(ROUTE_HOLD_MARGIN)]
 set_case_analysis 0 [get_ports scan_en]

@@ -5,7 +5,8 @@ SHELL := /bin/bash
 
 platform_dir = build/platform/asap7_7m
 
-# the product: release 1.x by default, the derivative with PRODUCT=dsr8 (flow/dsr8.mk)
+# the product: release 1.0 by default, release 1.3 with PRODUCT=dsr6 (flow/dsr6.mk), the
+# derivative with PRODUCT=dsr8 (flow/dsr8.mk)
 flow_dir ?= build/flow
 flow_config ?= flow/config.mk
 flow_settings ?= flow/config.mk
@@ -91,15 +92,20 @@ endef
 
 $(foreach release,$(eco_releases),$(eval $(call eco_release,$(release))))
 
-# the eight-bin derivative: release 1.2's copy with the derivative's own patch
-dsr8_dir = build/dsr8
-patches_dsr8 = $(patches_1.2) dsr8/altona_dsr8.patch
+# Release 1.3 (six bins) and the eight-bin derivative are laid out from copies of their own:
+# release 1.2's copy with the 1.3 patch, and that with the derivative's patch.
+patches_dsr6 = $(patches_1.2) eco/release_1.3.patch
+patches_dsr8 = $(patches_dsr6) dsr8/altona_dsr8.patch
 
-$(dsr8_dir)/copy.stamp: always
-	@$(stamp) $@ --files $(eco_sources) scripts/eco_copy.py $(patches_dsr8)
+define product_copy
+build/$(1)/copy.stamp: always
+	@$$(stamp) $$@ --files $$(eco_sources) scripts/eco_copy.py $$(patches_$(1))
 
-$(dsr8_dir)/copy/design.json: $(dsr8_dir)/copy.stamp
-	$(PYTHON_EXE) scripts/eco_copy.py --out $(dsr8_dir)/copy $(patches_dsr8)
+build/$(1)/copy/design.json: build/$(1)/copy.stamp
+	$$(PYTHON_EXE) scripts/eco_copy.py --out build/$(1)/copy $$(patches_$(1))
+endef
+
+$(foreach product,dsr6 dsr8,$(eval $(call product_copy,$(product))))
 
 eco-copies: $(foreach release,$(eco_releases),$(eco_dir)/$(release)/design.json)
 

@@ -78,14 +78,15 @@ $(views_spefs): $(VIEWS_DIR)/altona_dsr_%.spef: $(VIEWS_DIR)/altona_dsr.spef
 # the outside load out of the output arcs, but a load that the session has timed once stays
 # until the parasitics are read again, so the SDC's 10 fF came into every clock-to-output
 # delay and the top's own load was then added to it. The model is written from a copy of the
-# functional constraints without either.
-model_sdc_left_out = ^(set_driving_cell|set_load)[[:space:]]
+# functional constraints without either, and without the case analysis on scan_en, so that
+# the model also carries the arcs of scan_en and the scan ports.
+model_sdc_left_out = ^(set_driving_cell|set_load|set_case_analysis)[[:space:]]
 
 $(views_stamps)/model_sdc: always
 	@$(stamp) $@ --files constraints/func.sdc --text 'left out $(model_sdc_left_out)'
 
 $(VIEWS_DIR)/func_model.sdc: $(views_stamps)/model_sdc
-	grep -c -E '$(model_sdc_left_out)' constraints/func.sdc | grep -qx 2
+	grep -c -E '$(model_sdc_left_out)' constraints/func.sdc | grep -qx 3
 	grep -v -E '$(model_sdc_left_out)' constraints/func.sdc > $@
 
 $(views_stamps)/liberty_%: $(VIEWS_DB) always

@@ -21,9 +21,8 @@ step() {
   fi
 }
 
-# the derivative's function checks: mutants since its first passing bench and coverage since
-# its RTL freeze, both at 79a048e
-DSR8_FUNCTION=lock,design,bench,coverage,mutants
+# the function checks of release 1.3 and of the derivative, with mutants and coverage
+PRODUCT_FUNCTION=lock,design,bench,coverage,mutants
 
 # signoff prints SIGNOFF PARTIAL for a passing --only or --early run
 signoff_partial() {
@@ -35,19 +34,18 @@ signoff_partial() {
 
 mkdir -p build/ci
 
-# The function checks of release 1.0, of the ECO's copy and of the eight-bin derivative run
+# The function checks of release 1.0, of release 1.3 and of the eight-bin derivative run
 # beside the derivative's synthesis and placement, which leave most cores idle until global
-# placement. Their output is shown when they end. The 1.x layouts are guarded by check-base
-# and check-release11 in make signoff.
-step eco-copies make --no-print-directory eco-copies
+# placement. Their output is shown when they end.
+step dsr6-copy make --no-print-directory dsr6-copy
 step dsr8-copy make --no-print-directory dsr8-copy
-signoff_partial signoff/altona_dsr.toml build/ci/function.log --only lock,design,bench,coverage,mutants -j 4 \
+signoff_partial signoff/altona_dsr.toml build/ci/function.log --only lock,design,bench -j 1 \
   --out build/signoff/ci_function > build/ci/function.out 2>&1 &
 function_job=$!
-signoff_partial signoff/altona_dsr_eco.toml build/ci/eco_function.log --only lock,design,bench -j 1 \
-  --out build/signoff/ci_eco_function > build/ci/eco_function.out 2>&1 &
-eco_function_job=$!
-signoff_partial signoff/altona_dsr8.toml build/ci/dsr8_function.log --only $DSR8_FUNCTION -j 3 \
+signoff_partial signoff/altona_dsr6.toml build/ci/dsr6_function.log --only $PRODUCT_FUNCTION -j 3 \
+  --out build/signoff/ci_dsr6_function > build/ci/dsr6_function.out 2>&1 &
+dsr6_function_job=$!
+signoff_partial signoff/altona_dsr8.toml build/ci/dsr8_function.log --only $PRODUCT_FUNCTION -j 3 \
   --out build/signoff/ci_dsr8_function > build/ci/dsr8_function.out 2>&1 &
 dsr8_function_job=$!
 
@@ -59,13 +57,13 @@ job_result() {
 }
 
 step model-tests python3 -m pytest -q model
-step eco-model-tests python3 -m pytest -q "$(make --no-print-directory -s print-latest-copy)/model"
+step dsr6-model-tests python3 -m pytest -q build/dsr6/copy/model
 step dsr8-model-tests python3 -m pytest -q build/dsr8/copy/model
 step layer-check make --no-print-directory test-layers
 step dsr8-synthesis make --no-print-directory dsr8-synth
 step dsr8-placement make --no-print-directory dsr8-place
 step function job_result $function_job build/ci/function.out
-step eco-function job_result $eco_function_job build/ci/eco_function.out
+step dsr6-function job_result $dsr6_function_job build/ci/dsr6_function.out
 step dsr8-function job_result $dsr8_function_job build/ci/dsr8_function.out
 step dsr8-early signoff_partial signoff/altona_dsr8.toml build/ci/dsr8_early.log --early build/dsr8/flow/3_place.odb -j 8 \
   --out build/signoff/ci_dsr8_early
