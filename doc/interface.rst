@@ -164,8 +164,9 @@ cycle ``n``, the first beat of output line ``y`` is driven during cycle
 with ``po_valid`` high, ``po_sol`` on beat 0, ``po_eol`` on beat 255, ``po_sof``
 on beat 0 of line 0 and ``po_eof`` on beat 255 of the last line. The output has
 as many lines as the input frame. ``po_valid`` is low at all other times.
-For a bad frame the pixel values and the number of output lines are undefined,
-but ``po_valid`` never stays high for more than 1,024 lines of a frame.
+For a bad frame the pixel values, the number of output lines and their timing
+are undefined, but ``po_valid`` never stays high for more than 1,024 lines of a
+frame.
 
 Results
 -------
@@ -233,7 +234,9 @@ their values through a register reset and are cleared by a core reset.
      - WO
      - [0] ``clear_status``, [1] ``reseed``
      - 0
-     - each bit written as 1 acts once in the core; reads 0
+     - each bit written as 1 acts once in the core; reads 0. ``clear_status``
+       clears the bits at the second ``clk`` edge after its handshake, so a
+       ``STATUS`` read accepted at a later edge sees them cleared
    * - 0x0C
      - ``THRESH``
      - RW
@@ -245,7 +248,8 @@ their values through a register reset and are cleared by a core reset.
      - RW
      - [17:0]
      - 64
-     - least best score of an accepted frame
+     - least best score of an accepted frame; below 2 every window holds an
+       edge, and 0 accepts a blank frame
    * - 0x14
      - ``MAX_LINES``
      - RW
@@ -267,8 +271,8 @@ their values through a register reset and are cleared by a core reset.
    * - 0x20
      - ``STATUS``
      - RO, C
-     - [0] marker order, [1] valid gap, [2] over height, [3] short gap,
-       [4] vote dropped
+     - [0] marker order, [1] valid gap, [2] line count (over ``MAX_LINES``,
+       or fewer than 4 lines), [3] short gap, [4] vote dropped
      - 0
      - bits 0 to 4 are sticky, cleared by ``clear_status`` and a core reset
    * - 0x24
@@ -309,8 +313,16 @@ their values through a register reset and are cleared by a core reset.
      - from the snapshot
 
 The status bits are set within 32 cycles of the event that sets them. The
-``DROPS`` and ``FRAMES`` counters take the events of a frame at the end of its
-gap sequence, in the cycle in which ``res_valid`` is high.
+valid-gap bit is set by a beat that continues a frame after ``pi_valid`` was low
+in it. A frame that goes idle and is then cut by a ``pi_sof`` has lost its
+``pi_eof``, which sets the marker-order bit alone.
+
+The ``DROPS`` and ``FRAMES`` counters and the results take the events of a frame
+at the end of its gap sequence, and a read sees the new values two edges before
+``res_valid``: if ``res_valid`` is high in the cycle after ``clk`` edge ``m``, a
+read accepted at edge ``m - 2`` or later returns the new values, and one
+accepted at edge ``m - 3`` or earlier the old ones. The snapshot is whole either
+way.
 
 Register port
 -------------
@@ -318,15 +330,17 @@ Register port
 The slave handles one write and one read at a time, and its ready signals are
 registers. ``s_axi_awready`` and ``s_axi_wready`` rise together, for one cycle, in
 the cycle after a rising edge at which both ``s_axi_awvalid`` and
-``s_axi_wvalid`` are high, they are low and no write response is pending. The register takes
+``s_axi_wvalid`` are high, they are low and no write response is pending
+(``s_axi_bvalid`` low at that edge). The register takes
 the data, under ``s_axi_wstrb``, at the edge that ends that cycle (the
 handshake). ``s_axi_bvalid`` rises in the next cycle with ``s_axi_bresp`` = 0
 (OKAY) and holds until ``s_axi_bready``. ``s_axi_arready`` rises for one cycle in
 the cycle after a rising edge at which ``s_axi_arvalid`` is high, it is low and no
-read data is pending, and ``s_axi_rvalid`` rises in the cycle after the handshake with the
+read data is pending (``s_axi_rvalid`` low at that edge), and ``s_axi_rvalid`` rises in the cycle after the handshake with the
 data and ``s_axi_rresp`` = 0, and holds until ``s_axi_rready``. A master that
 holds its valid signals high from edge ``e`` on is therefore accepted at edge
-``e + 1`` (edges of ``s_axi_aclk``). Every address answers OKAY; unmapped
+``e + 1`` (edges of ``s_axi_aclk``), and a request seen at the edge at which a
+response completes is accepted one edge later than at an idle port. Every address answers OKAY; unmapped
 addresses read 0 and ignore writes, and address bits 1 and 0 are ignored.
 
 The ready signals are low from the first edge at which ``s_axi_aresetn`` is
@@ -354,14 +368,9 @@ Requests that meet
      - the read returns the value before the write
    * - AXI write of a setting and the settings copy at the end of a frame
      - a write accepted at or before the ``clk`` edge that takes the frame's
-       last beat applies to the next frame; a later write waits for the next
-       copy
-   * - read of ``RES_ANGLE`` and a results update
-     - the snapshot holds either all the old or all the new results; a read
-       accepted at an edge after the ``clk`` cycle with ``res_valid`` high gets
-       the new ones
-   * - ``clear_status`` and a status event in the same cycle
-     - the event is kept (it is set after the clear)
+       last beat applies to that frame's own gap sequence (acceptance, next
+       windows, factors) and to the next frame; a later write waits for the
+       next copy
    * - ``reseed`` and the end of a frame
      - a ``reseed`` accepted at or before the ``clk`` edge that takes the
        frame's last beat (or the ``pi_sof`` beat that cuts it) acts at that
@@ -369,6 +378,11 @@ Requests that meet
        one acts at the next frame end. A frame end that waits for a running
        sequence keeps the ``reseed`` bound to it, and one accepted during the
        wait acts at the next frame end
+   * - read of ``RES_ANGLE`` and a results update
+     - the snapshot holds either all the old or all the new results; section
+       Registers gives the edge from which a read gets the new ones
+   * - ``clear_status`` and a status event in the same cycle
+     - the event is kept (it is set after the clear)
    * - two updates of one bank word at distance 1, 2 or 3 cycles
      - both are counted (forwarding in the bank pipeline)
    * - an H and a V update in one beat

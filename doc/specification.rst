@@ -40,7 +40,9 @@ A frame that breaks a rule is a bad frame. Its output pixels and its result are
 undefined, the sticky status bit of the rule is set, and the result carries the
 error flag. The block keeps its timing, and the next well-formed frame is
 processed correctly. A ``pi_sof`` that arrives inside a frame ends that frame as
-a bad frame and starts a new one. A frame that passes ``MAX_LINES`` stops voting
+a bad frame and starts a new one, whose gap counts from the last beat taken of
+the frame that it cuts: 256 cycles of ``pi_valid`` low after that beat leave the
+new frame well formed, and 255 make it a bad frame. A frame that passes ``MAX_LINES`` stops voting
 from its first line beyond the limit. A valid beat outside a frame is ignored and
 sets the marker-order bit.
 
@@ -412,7 +414,10 @@ so ``D`` and ``W`` depend on ``N_BINS``:
 ``D - W`` is 6 for every ``N_BINS``, so a waiting sequence counts as running for
 frames that end in the last 6 cycles before the ``res_valid`` of the one ahead of
 it. A well-formed frame never waits, since it ends at least 1,280 cycles after
-the frame before it.
+the frame before it. After a core reset, the scan that clears the banks counts
+as a running sequence whose ``res_valid``, which is not raised, would come in
+cycle ``r + 165``, where ``rst_n`` is first high at the pin in cycle ``r``, so a
+frame that ends before it waits behind it.
 
 All the frames of a sequence share its result, which carries the frame number of
 the last of them and the flags of all of them. ``FRAMES`` counts every frame of a
@@ -458,12 +463,14 @@ offset and moves the window for the next frame by the die-grid predictor:
 
 The offsets are in quarter pixels of the deskewed image, and ``STEP_H`` and
 ``STEP_V`` are the settings for the movement of the street edges from one frame
-to the next. A window without an edge keeps its accepted offset and its place,
-so a frame whose V window sees no street edge does not drag that window away.
+to the next. With ``MIN_SCORE`` of 2 or more, a window without an edge keeps its
+accepted offset and its place, so a frame whose V window sees no street edge
+does not drag that window away.
 
 When the frame is rejected, the accepted angle, the accepted offsets and the
-windows stay as they were, so a blank frame or a bad frame never moves the
-windows off the street edges. The banks are still scanned and cleared.
+windows stay as they were, so with ``MIN_SCORE`` of 1 or more a blank frame or
+a bad frame never moves the windows off the street edges. The banks are still
+scanned and cleared, and a reseed bound to the frame's end still acts.
 
 After a core reset, and at the first frame end that follows a reseed command,
 the windows come from the settings (the interface, section Requests that meet,
@@ -550,7 +557,9 @@ The unit forms
    alpha = -(beta >>> 1)         (-tan(theta/2), Q32)
 
 where ``>>>`` is an arithmetic shift. The factors are formed at the end of every
-gap sequence, also for a rejected frame, since ``CTRL`` may have changed.
+gap sequence, also for a rejected frame, since ``CTRL`` may have changed. After a
+core reset they are 0 until the first gap sequence ends, whatever ``CTRL``
+holds, so a manual angle set before the reset applies from the second frame.
 
 Resampler
 ---------
@@ -621,11 +630,13 @@ Settings copy
 -------------
 
 Settings live in the ``s_axi_aclk`` domain. The core copies them all at once into
-shadow registers at one point, the last beat of each frame, and holds them in
-every cycle of a core reset. Every consumer, the gap sequence included, uses the
-shadow copy, so settings that belong together and share a register are applied
-together. A write that meets the copy is defined in the interface description.
-No copy is taken while the register port is in reset.
+shadow registers at one point, every ``pi_eof`` beat that is taken, and holds
+them in every cycle of a core reset. A frame that a ``pi_sof`` cuts takes no
+copy. Every consumer, the gap sequence included, uses the shadow copy, so
+settings that belong together and share a register are applied together. A
+write that meets the copy is defined in the interface description. No copy is
+taken while the register port is in reset, and a core reset that ends then
+leaves the shadow settings at their defaults.
 
 Resets
 ------
@@ -635,10 +646,13 @@ synchronous and active low.
 
 * A core reset alone clears the banks (by the scan above), the vote and
   resampler pipelines, the line-store pointer, the results, the status and the
-  event counters, and stops ``po_valid`` and ``res_valid``. The register port
-  keeps working, its settings are kept, and reads of core-held registers wait
-  until the reset ends. The shadow settings take the register values at the end
-  of the reset.
+  event counters, and stops ``po_valid`` and ``res_valid``: they and the
+  ``res_*`` fields are 0 from the second ``clk`` edge after the one that first
+  samples ``rst_n`` low. The register port keeps working, its settings are kept,
+  and reads of core-held registers wait until the reset ends. The shadow
+  settings take the register values at the end of the reset, or the defaults
+  while the register port is in reset. A reseed that has not acted is dropped,
+  and the reset itself takes the windows from ``POS``.
 * A register reset alone returns the settings to their defaults and holds the
   AXI ready signals low. The core keeps running on its shadow settings until the
   first copy after the reset ends, and keeps its results, status and counters.
@@ -858,8 +872,10 @@ rule. Each rail is fed at M7 points on a 40 um lattice that stand in for the
 bumps; every lattice site is a 16 um pad joined to all straps of its rail under
 it. The static drop limit of 3% per rail is shared between the block and the
 chip grid above the feed points: the block takes at most 2.0%, measured from the
-feed points at the activity of the workload run with 3 mW for each macro, and
-the chip grid must keep its own part within 1.0%.
+feed points, and the chip grid must keep its own part within 1.0%. The sign-off's
+drop check takes the power of the workload run, with 3 mW for each macro. The
+project's own drop report (``make dsr6-ir-report``, ``make dsr8-ir-report``)
+sets a uniform activity of 0.1 on every net and adds 3 mW to each macro.
 
 Sizing
 ------
