@@ -18,11 +18,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 if { [info exists ::env(PDN_M5_CLEAR_HALOS)] && $::env(PDN_M5_CLEAR_HALOS) } {
   # pdngen drops the strap of a pair that reaches into a macro's halo and keeps its partner,
-  # which leaves that side of a channel unfed: such a pair moves clear of the halo instead
+  # which leaves that side of a channel unfed: such a pair moves clear of the halo instead.
+  # A pair over a macro within PDN_M5_EDGE_REACH of its edge is cut in the macro rows and
+  # leaves the cells at that edge (the macro's clock buffer among them) a pitch from the next
+  # strap, so it moves clear of that edge as well.
   set m5_width $::env(PDN_M5_WIDTH)
   set m5_pair [expr { 2 * $m5_width + 0.216 }]
   set halo 1.0
   set clearance 1.2
+  set reach [expr { [info exists ::env(PDN_M5_EDGE_REACH)] ? $::env(PDN_M5_EDGE_REACH) : 0.0 }]
   set core_x0 [expr { double([$core xMin]) / $dbu }]
   set core_x1 [expr { double([$core xMax]) / $dbu }]
   for { set centre [expr { $core_x0 + 2.0 }] } { $centre < $core_x1 } { set centre [expr { $centre + $::env(PDN_M5_PITCH) }] } {
@@ -36,8 +40,9 @@ if { [info exists ::env(PDN_M5_CLEAR_HALOS)] && $::env(PDN_M5_CLEAR_HALOS) } {
       set macro_low [expr { double([$box xMin]) / $dbu }]
       set macro_high [expr { double([$box xMax]) / $dbu }]
       set over [expr { $low >= $macro_low && $high <= $macro_high }]
+      set inside [expr { $over && min($low - $macro_low, $macro_high - $high) >= $reach }]
       set clear [expr { $high <= $macro_low - $halo - $clearance || $low >= $macro_high + $halo + $clearance }]
-      if { $over || $clear } {
+      if { $inside || $clear } {
         continue
       }
       if { $low + $high < $macro_low + $macro_high } {
@@ -49,13 +54,23 @@ if { [info exists ::env(PDN_M5_CLEAR_HALOS)] && $::env(PDN_M5_CLEAR_HALOS) } {
       # whole steps of 0.144 um, the common pitch of the M3 to M5 tracks, keep the pair's vias
       # where the lattice has them, which the router reaches
       set steps [expr { $shift < 0 ? floor($shift / 0.144) : ceil($shift / 0.144) }]
-      set low [expr { $low + $steps * 0.144 }]
+      set moved [expr { $low + $steps * 0.144 }]
+      if { $moved < $core_x0 || $moved + $m5_pair > $core_x1 } {
+        break
+      }
+      set low $moved
       utl::info FLW 9 [format "M5 pair at %.3f um moved to %.3f um, clear of [$inst getName]" \
         [expr { $centre - $m5_width / 2 }] $low]
       break
     }
+
+    # pdngen takes a pair whose offset and width pass the core's width as not fitting
+    set offset [expr { $low + $m5_width / 2 - $core_x0 }]
+    while { $offset + $m5_pair > $core_x1 - $core_x0 } {
+      set offset [expr { $offset - 0.144 }]
+    }
     add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.216 -pitch $::env(PDN_M5_PITCH) \
-      -offset [expr { $low + $m5_width / 2 - $core_x0 }] -number_of_straps 1
+      -offset $offset -number_of_straps 1
   }
 } else {
   add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.216 \
