@@ -258,7 +258,7 @@ Later findings
        in the same cycle, and the peak picker queues the one-beat frame behind
        the cut one and counts both.
      - ``test=double_end`` on the RTL and final netlist of both products (runs
-       r13a and r21a)
+       r13b and r21a)
    * - D9
      - A reseed was taken when the next gap sequence started, not at the next
        frame end. A reseed accepted one ``clk`` edge after the edge that took a
@@ -272,7 +272,7 @@ Later findings
        interface gives the boundary beside that of the settings copy.
      - reseeds at the last beat's edge, one edge after it and during a waiting
        sequence in the bench, on the RTL and final netlist of both products
-       (runs r13a and r21a)
+       (runs r13b and r21a)
    * - D10
      - ``scan_en`` was held by case analysis in both modes, so its paths to
        the scan flip-flops, the clock gates' test enables and the macro
@@ -282,7 +282,7 @@ Later findings
        with its 5 ns budget, and the timing views are written with it free,
        so they carry its setup and hold arcs.
      - setup and hold of ``scan_en`` at SS and FF in the sign-off's ``shift``
-       mode, and its arcs in the views (runs r13a and r21a)
+       mode, and its arcs in the views (runs r13b and r21a)
 
 Findings on the derivative's plan
 ---------------------------------

@@ -3,31 +3,68 @@ Altona-DSR integration notes
 
 Altona-DSR is one flat hard block, ``altona_dsr``, placed eight times in the
 image processor, once for each 1,024-pixel tap group. These notes give what the
-chip level must provide and what it receives. Release 2.0 is the eight-bin
-derivative (level ``altona_dsr8``), a new layout of its own with the ports,
-clocks, resets, modes and constraints of release 1.2. Release 1.2 stays
-available beside it. The sections from Clocks on hold for both releases unless
-a table gives a figure for each.
+chip level must provide and what it receives. Two releases are current, each on
+a layout of its own with the same ports, clocks, resets, modes and constraints:
+release 2.1, the eight-bin derivative (level ``altona_dsr8``), and release 1.3
+(level ``altona_dsr``, six bins). The sections from Clocks on hold for both
+releases unless a table gives a figure for each.
 
-Release 2.0
------------
+Changes from releases 2.0 and 1.2
+---------------------------------
 
-The derivative votes over eight angle bins in place of six, with two more vote
-lanes and banks (fourteen 128x64 register-file macros in place of twelve), and
-it corrects design review D8. Its views are committed in
-``views/altona_dsr8/`` and hold the cell ``altona_dsr``, as release 1.2's do,
-so a chip level reads one set or the other. Figures in this section come from
-run rel20, the clean build of the release (commit a96c557).
-
-At the ports the derivative differs from release 1.2 in three ways, and a
-chip level or its software must allow for each:
+A chip level built on release 2.0 or 1.2 must allow for these changes:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.2
-     - release 2.0
+     - before
+     - now
+   * - a ``reseed`` accepted one ``clk`` edge after the edge that takes a
+       frame's last beat, or while that frame's end waits for a running
+       sequence
+     - acted at that frame's end
+     - acts at the next frame end, as a settings write of the same edge does
+       (design review D9; interface, section Requests that meet)
+   * - a beat with both ``pi_sof`` and ``pi_eof`` inside a frame, in the
+       six-bin product
+     - one frame end in release 1.2, the two frames sharing one result
+     - two frame ends, both counted, as in the derivative (D8)
+   * - ``scan_en`` in the timing views
+     - a capacitance and no arc; the ``shift`` SDC held it at 1
+     - setup and hold arcs to ``clk``; the ``shift`` SDC times it as a signal
+       of the tester clock (D10)
+   * - layout of release 2.1 against 2.0
+     - 
+     - same outline, pins and grid; 39 of the 64 scan ports moved along the
+       south edge, since the chains follow the new clock tree
+   * - layout of release 1.3 against 1.2
+     - a functional ECO on release 1.0's layout
+     - a layout of its own in release 1.0's outline, with the same grid; the 99
+       ``s_axi_*`` pins lie 0.384 um further east and 37 scan ports moved, all
+       other pins in place
+
+Every view of both releases is new: the LEF, Liberty, SDC, netlist,
+parasitics and chain list must all be read again.
+
+Release 2.1
+-----------
+
+The derivative votes over eight angle bins in place of six, with two more vote
+lanes and banks (fourteen 128x64 register-file macros in place of twelve). Its
+views are committed in ``views/altona_dsr8/`` and hold the cell ``altona_dsr``,
+as release 1.3's do, so a chip level reads one set or the other. Figures in this
+section come from run r21a (commit 330908e).
+
+At the ports the derivative differs from release 1.3 in these ways, and a chip
+level or its software must allow for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 2.1
    * - ``ID`` register
      - 0x44535206
      - 0x44535208 (``N_BINS`` in bits [7:0])
@@ -44,19 +81,16 @@ chip level or its software must allow for each:
      - interpolated about one of six bins, 0.042 degree apart
      - interpolated about one of eight bins, 0.030 degree apart, over the same
        range of -0.105 to 0.105 degree
-   * - a beat with both ``pi_sof`` and ``pi_eof`` inside a frame
-     - one frame end, one shared result, ``FRAMES`` counts one (D8)
-     - two frame ends, the cut frame's and the one-beat frame's, both counted
 
-Pixel latency (560 cycles), throughput, port budgets and the register map
-are those of release 1.2. The interface description gives every port and
-register of both releases.
+Pixel latency (560 cycles), throughput, port budgets and the register map are
+the same in both releases. The interface description gives every port and
+register of both.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The die is 191.376 x 120.960 um (23,149 um2) and the core 187.056 x
-116.640 um. The pins keep release 1.2's edges and layers, at new positions:
+116.640 um. The pins keep release 1.3's edges and layers, at other positions:
 
 .. list-table::
    :header-rows: 1
@@ -90,36 +124,138 @@ The die is 191.376 x 120.960 um (23,149 um2) and the core 187.056 x
    * - south
      - ``scan_in[i]``, ``scan_out[i]``
      - M5
-     - 11.5 to 179.6 um, each below the first and last flip-flop of chain
-       ``i``
+     - 11.5 to 179.6 um, each below the first and last flip-flop of chain ``i``
 
-As in release 1.2, nothing is drawn above M7 and the abstract covers M1 to M7
+As in release 1.3, nothing is drawn above M7 and the abstract covers M1 to M7
 over the whole block with a window at each pin.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 The grid ends in 29 vertical M7 straps of 0.544 um a rail, which the abstract
-gives as the supply pins. The feed points follow the rule of release 1.2, M7
+gives as the supply pins. The feed points follow the rule of release 1.3, M7
 pads of 16 um on a 40 um lattice, 117 a rail on this outline; the sign-off
 configuration lists them (``signoff/altona_dsr8.power.toml``). The block's
-share of the static drop is 2.0% of the supply. From those points at the
-workload's activity, run rel20 measured VDD 1.78% and VSS 1.66% at TT
-(``make dsr8-ir-report``), and the sign-off's drop check 1.57%. The chip grid
-above M7 must keep its own part within 1.0%.
+share of the static drop is 2.0% of the supply. The sign-off's drop check, at
+the workload's power, measured VDD 1.53% and VSS 1.56% (run r21a). The project's own
+drop report (``make dsr8-ir-report``), at a uniform activity of 0.1 on every
+net with 3 mW added to each macro, measured VDD 1.69% and VSS 1.66%
+at TT. The chip grid above M7 must keep its own part within 1.0%.
 
 Power at TT over the workload run is 139.3 mW (sign-off's power check), of
-which 119.4 mW is in the fourteen macros, against 121.0 mW for release 1.2.
+which 119.4 mW is in the fourteen macros, against 121.0 mW for release 1.3.
 
 Timing views
 ~~~~~~~~~~~~
 
-Each Liberty view holds 874 arcs: 496 setup and hold checks of the inputs, 370
-clock-to-output arcs and the minimum and maximum clock-tree paths of both
-clock pins. No pin carries a transition or capacitance limit of its own, and
-the port budgets of release 1.2 hold (section Port timing). ``make
-dsr8-check-abstract`` found every arc equal to flat timing of the routed block
-within 0.00 ps at each corner (limit 1 ps). Clock latency at the block's
+Each Liberty view holds 882 arcs: 504 setup and hold checks of the inputs,
+``scan_en`` among them, 370 clock-to-output arcs and the minimum and maximum
+clock-tree paths of both clock pins. No pin carries a transition or
+capacitance limit of its own, and the port budgets hold as for release 1.3
+(section Port timing). ``make dsr8-check-abstract`` found every arc equal to
+flat timing of the routed block within 0.00 ps at each corner (limit 1 ps).
+Clock latency at the block's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` rising edge
+     - ``s_axi_aclk`` rising edge
+   * - SS
+     - 179.3 to 235.9 ps
+     - 229.9 to 260.0 ps
+   * - TT
+     - 142.1 to 190.3 ps
+     - 176.2 to 200.3 ps
+   * - FF
+     - 121.5 to 167.1 ps
+     - 146.5 to 168.0 ps
+
+The earliest clock-to-output in flat timing lies below the view's value by up
+to 9.0 ps on the functional outputs and 12.6 ps on ``scan_out`` at
+FF, so paths from the block's outputs need that much hold slack at chip level.
+The block's own hold slack at FF is +4.3 ps at sign-off, so a chip level
+that times the block flat must expect the few picoseconds that flat timing of a
+whole chip adds.
+
+Test
+~~~~
+
+There are 32 chains (31 on ``clk``, one on ``s_axi_aclk``) of at most 281
+flip-flops, listed in ``views/altona_dsr8/altona_dsr_scan_chains.txt``. Their
+order comes from the derivative's own clock tree and differs from release
+1.3's.
+
+Release 1.3
+-----------
+
+Release 1.3 is the six-bin product, with twelve macros, laid out anew by the
+stages of release 1.0 in release 1.0's outline. Its views are committed in
+``views/``. Figures in this section come from run r13b (commit a62856e).
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 180.144 x 114.480 um (20,623 um2) and the core 175.824 x
+110.160 um. Pixels enter on the west edge and deskewed pixels and results leave
+on the east edge, all on M4. The clocks, resets, register port and scan ports
+are on the south edge on M5. The abstract (LEF) gives every pin's layer and
+position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span along the edge
+   * - west
+     - ``pi_*`` (37)
+     - M4
+     - 55.5 to 59.0 um from the south edge, between the two line-buffer
+       macros
+   * - east
+     - ``po_*``, ``res_*`` (116)
+     - M4
+     - 47.9 to 58.9 um from the south edge, between the line-store macro rows
+   * - south
+     - ``clk``, ``s_axi_aclk``
+     - M5
+     - 84.4 and 90.1 um from the west edge, in the gap between the vote-bank
+       columns nearest the middle
+   * - south
+     - ``s_axi_*`` (99)
+     - M5
+     - 124.1 to 133.5 um, between the vote banks and the line stores
+   * - south
+     - ``rst_n``, ``scan_en``
+     - M5
+     - 36.3 and 39.5 um, between the line buffers and the banks
+   * - south
+     - ``scan_in[i]``, ``scan_out[i]``
+     - M5
+     - 11.5 to 168.3 um, each below the first and last flip-flop of chain
+       ``i``, clear of the south macro row
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The grid ends in vertical M7 straps of 0.544 um at a 6.48 um pitch, which the
+abstract gives as the supply pins, fed at M7 pads of 16 um on a 40 um lattice
+(``signoff/altona_dsr.power.toml``). The sign-off's drop check, at the
+workload's power, measured VDD 1.15% and VSS 1.30% (run r13b). The project's own drop
+report (``make dsr6-ir-report``), at a uniform activity of 0.1 on every net
+with 3 mW added to each macro, measured VDD 1.56% and VSS 1.79% at
+TT. Power at TT over the workload run is 121.0 mW, of which 102.3 mW is in the
+twelve macros.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view holds 882 arcs, of the kinds that release 2.1's hold.
+``make dsr6-check-abstract`` found every arc equal to flat timing of the routed
+block within 0.00 ps at each corner (limit 1 ps). Clock latency at the block's
 registers:
 
 .. list-table::
@@ -129,89 +265,24 @@ registers:
      - ``clk`` rising edge
      - ``s_axi_aclk`` rising edge
    * - SS
-     - 179.3 to 237.8 ps
-     - 231.1 to 259.1 ps
+     - 172.5 to 242.7 ps
+     - 225.4 to 254.7 ps
    * - TT
-     - 142.2 to 189.0 ps
-     - 177.2 to 199.5 ps
+     - 135.7 to 193.2 ps
+     - 171.8 to 195.6 ps
    * - FF
-     - 122.8 to 165.4 ps
-     - 147.3 to 167.1 ps
+     - 115.7 to 168.1 ps
+     - 142.0 to 163.1 ps
 
 The earliest clock-to-output in flat timing lies below the view's value by up
-to 9.0 ps on the functional outputs and 15.3 ps on ``scan_out`` at FF, so
-paths from the block's outputs need that much hold slack at chip level. The
-block's own hold slack at FF is +1.7 ps at sign-off, so a chip level that
-times the block flat must expect the few picoseconds that flat timing of a
-whole chip adds.
+to 9.2 ps on the functional outputs and 15.5 ps on ``scan_out`` at
+FF. The block's own hold slack at FF is +6.7 ps at sign-off.
 
 Test
 ~~~~
 
-There are 32 chains (31 on ``clk``, one on ``s_axi_aclk``) of at most 281
-flip-flops, listed in ``views/altona_dsr8/altona_dsr_scan_chains.txt``. Their
-order comes from the derivative's own clock tree and differs from release
-1.2's.
-
-Release 1.2
------------
-
-Release 1.2 is a second functional ECO, on the layout of release 1.1. Pins,
-outline, clock tree and the placement of every cell but 134 replaced gates are
-those of 1.1; 16 new flip-flops join the peak picker's clock and its scan
-chains (three chains grow, the longest to 259 flip-flops). The LEF and the
-``shift`` SDC are byte for byte 1.1's. The ``func`` SDC keeps every delay and
-uncertainty, and names another register's clock pin as the reference of the
-port delays (``u_grad/high_top[19]$_DFF_P_/CLK`` in place of
-``u_coef/clamped[2]$_SDFF_PP0_/CLK``; the two have the same latency within
-0.01 ps). A chip level built on 1.1 reads the new Liberty views, netlist and
-``func`` SDC. Figures from the views of run rel12g, against the committed 1.1
-views, compared table by table:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - change from 1.1
-   * - port setup and hold arcs
-     - at most 7.56 ps at SS, 5.27 ps at TT and 4.21 ps at FF, all on the
-       setup of ``s_axi_araddr[3]`` to ``s_axi_aclk`` (SS: 99.88 to
-       106.81 ps, rise), whose read paths pass the peak picker's changed
-       counters
-   * - clock latency (``clk``, SS)
-     - 239.69 to 239.70 ps at the latest register
-   * - cell area in the views
-     - 10,807.653 to 10,835.089 um2
-
-In function, a bad frame that follows a well-formed frame with no gap no
-longer restarts the column pass's tail (design review D5), a bad frame's
-result may wait for a sequence that runs, at most 384 cycles after its end
-(D6, specification section Peak picker), and frames that end while a
-sequence waits share its result, with ``FRAMES`` and every frame number
-counting every frame (D7). Well-formed streams give the outputs of 1.1.
-
-Release 1.1
------------
-
-Release 1.1 is a functional ECO on the layout of release 1.0. Pins, outline,
-clock tree and the placement of every cell but 14 replaced gates are those of
-1.0, and the LEF and both SDC files are byte for byte 1.0's. A chip level built
-on 1.0 reads the new Liberty views and netlist and needs no other change. The
-patch adds small loads on nets near the changed logic, so the timing views
-moved slightly:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - change from 1.0
-   * - port setup and hold arcs
-     - at most 0.30 ps (``scan_in[25]`` at SS), and at most 0.20 ps on the
-       functional ports (``s_axi_araddr[2]`` at TT)
-   * - clock latency (``clk``, SS)
-     - 239.71 to 239.69 ps at the latest register
-   * - cell area in the views
-     - 10,805.961 to 10,807.653 um2
+There are 32 chains (31 on ``clk``, one on ``s_axi_aclk``) of at most 251
+flip-flops, listed in ``views/altona_dsr_scan_chains.txt``.
 
 Clocks
 ------
@@ -259,8 +330,9 @@ Bring-up
    ``RES_SCORE`` and ``RES_FRAME`` after each ``res_valid``, or use the ``res_*``
    ports directly.
 
-Settings written later apply from the frame after the next frame end. ``POS``
-acts only after a core reset or a ``reseed`` command.
+A setting written later applies from the first frame end after it, to that
+frame's own gap sequence and to the next frame. ``POS`` acts only after a core
+reset or a ``reseed`` command.
 
 Port timing
 -----------
@@ -294,47 +366,8 @@ Every input is registered beside its pin and every output leaves from a
 register beside its pin. Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driver,
 outputs with a 10 fF load.
 
-Pins and floorplan of release 1.2
----------------------------------
-
-The die is 180.144 x 114.480 um. Pixels enter on the west edge and deskewed
-pixels and results leave on the east edge, all on M4. The clocks, resets,
-register port and scan ports are on the south edge on M5. The abstract (LEF)
-gives every pin's layer and position.
-
-.. list-table::
-   :header-rows: 1
-
-   * - edge
-     - pins
-     - layer
-     - span along the edge
-   * - west
-     - ``pi_*`` (37)
-     - M4
-     - between the two line-buffer macros, 40 to 75 um from the south edge
-   * - east
-     - ``po_*``, ``res_*`` (116)
-     - M4
-     - between the two line-store macro rows, 40 to 75 um from the south edge
-   * - south
-     - ``clk``, ``s_axi_aclk``
-     - M5
-     - the gap between the vote-bank columns nearest the middle, 83 to 101 um
-       from the west edge
-   * - south
-     - ``s_axi_*`` (99)
-     - M5
-     - between the vote banks and the line stores, 109 to 137 um
-   * - south
-     - ``rst_n``, ``scan_en``
-     - M5
-     - between the line buffers and the banks, 10 to 41 um
-   * - south
-     - ``scan_in[i]``, ``scan_out[i]``
-     - M5
-     - each below the first and last flip-flop of chain ``i``, clear of the
-       south macro row
+Layers
+------
 
 Nothing in the block is drawn above M7. The abstract covers every layer from M1
 to M7 over the whole block, with a window around each pin, so the chip level
@@ -349,37 +382,43 @@ M7 straps of 0.544 um at a 6.48 um pitch, which the abstract gives as the supply
 pins. The chip grid must feed each rail at M7 points on a 40 um lattice, each
 point a pad of 16 um joined to every strap of its rail under it. The static drop
 limit of 3% of the supply is shared between levels. The block takes at most
-2.0%, measured from those points at the workload's activity, so the chip grid
-above M7 must keep its own part within 1.0%.
+2.0%, measured from those points (each release's section gives the figures and
+their activities), so the chip grid above M7 must keep its own part within
+1.0%.
 
 Test
 ----
 
 Every flip-flop is a scan flip-flop. Shift runs at up to 100 MHz on both clock
-pins from the tester clock, with ``scan_en`` held high for the whole shift, and
-``scan_en`` must be low in functional operation. While it is high, every clock
+pins from the tester clock. ``scan_en`` is high for the shift cycles and low for
+the capture cycles and in functional operation. While it is high, every clock
 gate is open and the memory enables are held low, so a shift never writes a
-macro. The constraints of the ``shift`` mode give 5 ns budgets to every port.
+macro. The constraints of the ``shift`` mode give 5 ns budgets to every port,
+``scan_en`` included, and time ``scan_en`` as a signal of the tester clock, so
+they cover the shift cycles, the capture cycles and the paths from ``scan_en``
+to the scan flip-flops, the clock gates and the memory enables. The timing
+views give ``scan_en`` its setup and hold arcs to ``clk``, so the chip level
+can time its scan-enable tree against the block.
 
 There are 32 chains, each within one clock domain (31 on ``clk``, one on
-``s_axi_aclk``), of at most 259 flip-flops in release 1.2 and 281 in release
-2.0. ``scan_in[i]`` and ``scan_out[i]`` are
-the ends of chain ``i``. After the clock tree is built, each chain's flip-flops
-are ordered by the clock-tree leaf that drives them, so the order is known only
-from the hand-off's chain list (``altona_dsr_scan_chains.txt``: chain, clock
-domain, length, first and last flip-flop). Scan flip-flops in ASAP7 have an
-inverting output, so the value that leaves a chain is the shifted pattern
-inverted once for every flip-flop of the chain.
+``s_axi_aclk``), of at most 400 flip-flops; each release's section gives its
+longest. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``. After
+the clock tree is built, each chain's flip-flops are ordered by the clock-tree
+leaf that drives them, so the order is known only from the hand-off's chain list
+(``altona_dsr_scan_chains.txt``: chain, clock domain, length, first and last
+flip-flop). Scan flip-flops in ASAP7 have an inverting output, so the value
+that leaves a chain is the shifted pattern inverted once for every flip-flop of
+the chain.
 
 Hand-off
 --------
 
-``make dsr8-views`` writes release 2.0's views below into ``build/dsr8/views``
-from its final database, after ``make dsr8-gds``, and ``make views`` writes
-release 1.2's into ``build/views``. The text views that the chip level reads
-are also committed, in ``views/altona_dsr8/`` for release 2.0 and in
-``views/`` for release 1.2, and each sign-off shows them equal to the ones just
-built. GDS, netlist and SPEF stay build products, and the release notes give
+``make dsr8-views`` writes release 2.1's views below into ``build/dsr8/views``
+from its final database, after ``make dsr8-gds``, and ``make dsr6-views``
+writes release 1.3's into ``build/dsr6/views``. The text views that the chip
+level reads are also committed, in ``views/altona_dsr8/`` for release 2.1 and
+in ``views/`` for release 1.3, and each sign-off shows them equal to the ones
+just built. GDS, netlist and SPEF stay build products, and the release notes give
 their checksums.
 
 .. list-table::
@@ -391,7 +430,8 @@ their checksums.
      - abstract: size, pins, M7 supply straps, obstructions on M1 to M7
    * - ``altona_dsr_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing views, each written in a session with that corner alone, from
-       the functional constraints without the input driver and output load
+       the functional constraints without the input driver, the output load
+       and the case analysis on ``scan_en``
    * - ``altona_dsr_func.sdc``, ``altona_dsr_shift.sdc``
      - constraints as written after the tree is built, every value resolved
    * - ``altona_dsr.v``
@@ -399,46 +439,29 @@ their checksums.
    * - ``altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the final layout, from the kit's RC rules (one set for
        all corners)
-   * - ``6_final.gds`` (``build/dsr8/flow``, ``build/flow``)
+   * - ``6_final.gds`` (``build/dsr8/flow``, ``build/dsr6/flow``)
      - layout on the seven-metal stack
    * - ``reports/``
      - timing per mode and corner, power at the typical corner
 
 The timing views leave out the derates of the block's constraints, the 10% on
 the memory macro included, so the chip level applies its own. ``make
-check-abstract`` (``make dsr8-check-abstract`` for release 2.0) compares each
+dsr6-check-abstract`` and ``make dsr8-check-abstract`` compare each
 view's port arcs and clock latencies with flat timing of the routed block,
 within 1 ps, and the abstract's pins and size with the database.
 
 The clock latency from each clock pin to the block's registers is given in the
-views as the minimum and maximum clock-tree paths. The chip-level tree must
-balance the block's clock pins with these values, so that the pin-to-pin skew
-stays within 20 ps. Release 1.2's values are below, and release 2.0's are in
-its own section.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - ``clk`` rising edge
-     - ``s_axi_aclk`` rising edge
-   * - SS
-     - 172.3 to 239.7 ps
-     - 224.8 to 255.6 ps
-   * - TT
-     - 135.2 to 192.6 ps
-     - 171.7 to 196.3 ps
-   * - FF
-     - 115.1 to 168.5 ps
-     - 142.2 to 164.2 ps
+views as the minimum and maximum clock-tree paths, and each release's section
+gives its values. The chip-level tree must balance the block's clock pins with
+these values, so that the pin-to-pin skew stays within 20 ps.
 
 A timing view holds one clock-to-output delay for each arc, the latest at its
 corner, and a chip-level hold check reads that value too. In flat timing the
 earliest clock-to-output of an output is smaller, because the minimum analysis
-takes the cells' smaller pin capacitances and the faster slews that follow. At
-FF the difference in release 1.2 is up to 9.1 ps on the functional outputs and 14.2 ps on
-``scan_out``. Paths from the block's outputs must therefore keep that much hold
-slack at chip level, or be timed flat with the netlist and parasitics.
+takes the cells' smaller pin capacitances and the faster slews that follow.
+Each release's section gives the difference at FF. Paths from the block's
+outputs must keep that much hold slack at chip level, or be timed flat with the
+netlist and parasitics.
 
 The flow builds its platform as a run-time copy of the installed ASAP7 platform
 with M8, M9 and their vias removed (``tech/make_platform.py``), and
@@ -447,17 +470,4 @@ with M8, M9 and their vias removed (``tech/make_platform.py``), and
 Known faults
 ------------
 
-Release 2.0 has no known fault. In release 1.2 one input sequence still gives
-results that differ from the reference model (design review D8). It needs a
-frame that breaks the framing rules, so a sensor interface that always sends
-whole frames never meets it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - sequence
-     - effect in release 1.2
-   * - a beat with both ``pi_sof`` and ``pi_eof`` inside a frame
-     - one frame end is seen for the cut frame and the one-beat frame, the
-       two share one result, and ``FRAMES`` and later frame numbers fall one
-       behind
+Neither release has a known fault of its function.

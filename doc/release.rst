@@ -1,6 +1,250 @@
 Altona-DSR releases
 ===================
 
+Release 2.1 and release 1.3
+---------------------------
+
+Releases 2.1 (the eight-bin derivative, level ``altona_dsr8``) and 1.3 (level
+``altona_dsr``, six bins) are commit <<RELCOMMIT>>. They come from one change
+to both products:
+
+* a reseed is bound to the first frame end that reaches the peak picker after
+  it, and a frame end that waits keeps its own (design review D9),
+* release 1.3 takes the derivative's fix of D8, so a beat with both ``pi_sof``
+  and ``pi_eof`` inside a frame ends two frames in both products,
+* the ``shift`` mode times ``scan_en`` at the tester clock with its 5 ns
+  budget, the timing views carry its arcs, and the flow repairs its hold
+  (D10).
+
+Release 2.1 is laid out anew on release 2.0's outline and grid, and release 1.3
+anew in release 1.0's outline, in place of a third gate-level ECO, since the
+D8 fix adds a port between two units. Run r21a built the derivative from
+commit 330908e and run r13b release 1.3 from commit a62856e (flow, views,
+``signoff run --record`` and the own checks), and runs r21r and r13r ran
+``signoff run --release`` on the same builds::
+
+   SIGNOFF PASS altona_dsr8: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS altona_dsr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS altona_dsr8: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS altona_dsr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make signoff`` was not run from a clean clone of the release commit.
+
+Function against releases 2.0 and 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 2.0 and 1.2
+     - releases 2.1 and 1.3
+   * - ``reseed`` accepted one ``clk`` edge after the edge that takes a frame's
+       last beat
+     - acts at that frame's end
+     - acts at the next frame end
+   * - ``reseed`` accepted while a frame's end waits for a running sequence
+     - acts at the waiting end, with the ``POS`` copied at it
+     - acts at the next frame end, with that end's copy
+   * - a beat with both ``pi_sof`` and ``pi_eof`` inside a frame
+     - two frame ends in 2.0, one in 1.2 (D8)
+     - two frame ends in both
+   * - ``scan_en``
+     - held by case analysis in both modes; no arc in the views
+     - timed in ``shift`` with a 5 ns budget; setup and hold arcs in the views
+
+Well-formed streams whose reseeds come in a frame gap, well after the last
+beat, give the outputs of releases 2.0 and 1.2.
+
+The bench of both products holds reseeds accepted at the edge that takes a
+frame's last beat and one edge after it (run ``settings``), and a POS write and
+a reseed during a waiting sequence (run ``double_end``). On the peak picker of
+2.0 and 1.2 the second and third fail (``settings``: the result of FRAME 39
+has score 0 and flags 0011 where 1529 and 0000 are expected; ``double_end``:
+FRAME 19 likewise); the first passes on both, since the old picker also took a
+reseed that reached it before the frame's end.
+
+Build
+~~~~~
+
+Both products use release 1.0's stages. Release 1.3's settings
+(``flow/config6.mk``) hold release 1.0's core of 175.824 x 110.160 um
+(``FLOOR_CORE_SIZE``), which its synthesized area also gives. The clock tree,
+routing and ECO stages now repair the hold of ``scan_en`` with the rest and cut
+its setup at the functional period, which the ``shift`` mode times. Neither
+layout needed the router repair. Release 1.3 also sets ``PDN_M5_CLEAR_HALOS``
+with ``PDN_M5_EDGE_REACH`` of 3 um, which moves the core M5 pairs within 3 um
+of a macro's edge clear of it: without it (run r13a, commit 330908e) the macro
+clock buffers at the edges of VB3 and SS2 stood 7 um from the nearest strap in
+the macro rows, and the drop at TT reached VDD 2.21% and VSS 2.03%. The 1.1
+and 1.2 gate-level patches, their
+stages and release 1.2's sign-off configuration stay in the tree and run at
+commit 0104697.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 (rel12h)
+     - 1.3 (r13b)
+     - 2.0 (rel20)
+     - 2.1 (r21a)
+   * - die
+     - 180.144 x 114.480 um
+     - 180.144 x 114.480 um
+     - 191.376 x 120.960 um
+     - 191.376 x 120.960 um
+   * - placed cells, synthesized cells
+     - 51,364, 47,019
+     - 51,769, 47,191
+     - 56,970, 52,663
+     - 56,855, 52,571
+   * - setup slack, ``func`` SS, ``shift`` SS
+     - +116.2 ps, +4,529 ps
+     - +140.3 ps, +3,738.0 ps
+     - +140.3 ps, +4,453 ps
+     - +99.5 ps, +3,479.6 ps
+   * - hold slack, FF and SS
+     - +4.4 ps, +27.0 ps
+     - +6.7 ps, +27.4 ps
+     - +1.7 ps, +16.6 ps
+     - +4.3 ps, +28.7 ps
+   * - static drop, sign-off (workload's power)
+     - not recorded
+     - VDD 1.15%, VSS 1.30%
+     - VDD 1.43%, VSS 1.57%
+     - VDD 1.53%, VSS 1.56%
+   * - static drop at TT, own report (activity 0.1)
+     - VDD 1.80%, VSS 1.87%
+     - VDD 1.56%, VSS 1.79%
+     - VDD 1.78%, VSS 1.66%
+     - VDD 1.69%, VSS 1.66%
+   * - M6 and M7 strap share of tracks
+     - 23.6%, 21.6%
+     - 23.6%, 21.6%
+     - 23.1%, 21.8%
+     - 23.1%, 21.8%
+   * - SLVT share of cells
+     - 13.4%
+     - 12.9%
+     - 13.2%
+     - 12.8%
+   * - abstract against flat timing
+     - 874 arcs, 0.00 ps
+     - 882 arcs, 0.00 ps
+     - 874 arcs, 0.00 ps
+     - 882 arcs, 0.00 ps
+   * - scan chains, longest
+     - 32, 259
+     - 32, 251
+     - 32, 281
+     - 32, 281
+   * - power, workload at TT
+     - 121.0 mW
+     - 121.0 mW
+     - 139.3 mW
+     - 139.3 mW
+   * - bench, gate-level runs
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+   * - coverage, lines and branches
+     - 99.38%, 97.80%
+     - 99.38%, 97.86%
+     - 99.38%, 97.83%
+     - 99.38%, 97.86%
+   * - mutants, default draw
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+
+The hold repair of ``scan_en`` took the ``input`` class of the clock tree
+stage's hold buffers to 350 (1.3) and 292 (2.1). In the ``shift`` mode the
+worst setup path now starts at ``scan_en``, whose 5 ns budget leaves 3.5 to
+3.7 ns of the 10 ns period.
+
+DRC judges 52 of release 2.1's 260 windows and 46 of release 1.3's 228 in a
+run. The default draw and four ``--only drc --seed`` draws (seeds 37, 31, 3 and
+9) on each GDS all passed, with no marker beyond the classes that stock blocks
+show. From the positions of their clips they judged about 170 windows of 2.1
+and about 145 of 1.3; the others were not checked on these releases.
+
+Open items
+~~~~~~~~~~
+
+- ``make signoff`` from a clean clone of the release commit was not run.
+- DRC judged about 170 of 260 windows of 2.1 and about 145 of 228 of 1.3.
+- The control draw of mutants catches 16 of 20 on release 2.1, one below
+  release 1.3's 17; the survivors are argued, not proved
+  (``runs/mutants5.rst``, ``runs/mutants6.rst``).
+- Frames that join a waiting sequence cannot carry votes (design review V4).
+- The timing views carry the latest clock-to-output only, and the macro's
+  typical-only abstract view makes macro figures estimates.
+
+Files
+~~~~~
+
+Build products of runs r13b and r21a; text views committed in ``views/`` and
+``views/altona_dsr8/``. SPEF sums are taken without the ``*DATE`` line, and the
+GDS sums with the dates of its structures set to zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/dsr6/flow/6_final.gds`` (r13b), dates set to zero
+     - ``539ee0c1a680f50588ae0c372dc661fbd205f869eee7277fbad318e79f05d282``
+   * - ``build/dsr6/flow/6_final.def``
+     - ``4615321bbbaaa8b72638738137ee535e195d00f2187d138c8d559a58c2c5fdf6``
+   * - ``build/dsr6/views/altona_dsr.v``
+     - ``49dc9747f8a07b126a30c641d5bf2e72fef48fd9ab3c6e5c833e98a583a6cfdf``
+   * - ``build/dsr6/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``cbf6c6bf0becbc64f2127a01cf05f0fdc8be4f1eedf7e432b2dbf93dc623ce00``
+       (one extraction, three copies)
+   * - ``views/altona_dsr.lef``
+     - ``f4d6d76118b6095c1570f95676b24076e22c61e77c95e970ef874ea281b7fe68``
+   * - ``views/altona_dsr_ss.lib``
+     - ``3ba9364c1ea5e09c4feaa4afa74c57995a29ec0dc68243a3fee20fe48a7e9955``
+   * - ``views/altona_dsr_tt.lib``
+     - ``c7682cf86a092386bc55db71f1044802f49b2568b3bde3d9bf833eabf037654c``
+   * - ``views/altona_dsr_ff.lib``
+     - ``64699299410d10cc2c2daa8686db193e164a32d5b8e714511ed89a787bd5579b``
+   * - ``views/altona_dsr_func.sdc``
+     - ``3e3ba9724b2237c877b30c9b510e5091a0eb2efaae673b85a15b14116b77dd95``
+   * - ``views/altona_dsr_shift.sdc``
+     - ``2a0de2ea3ec3b85289fe96e3a624790c67e3894fb8e3579ba7acea985c395579``
+   * - ``views/altona_dsr_scan_chains.txt``
+     - ``fce572cffea0e0a94542b8ddcaeac700dcdc5185a51717ea92639023e674ef03``
+   * - ``build/dsr8/flow/6_final.gds`` (r21a), dates set to zero
+     - ``ae1d73c68b54f6c06941fbfb283411041c58ac5d5263422cb3cf41468450b8f3``
+   * - ``build/dsr8/flow/6_final.def``
+     - ``9c02d6268f7f6085c9f01133aca29cd203c103ba263a70951034f4638ebb7ae5``
+   * - ``build/dsr8/views/altona_dsr.v``
+     - ``e1e2c06cab48a405ad50227c4a8aca2ce6b553e0d3ebefba1e5b9bf2733d11fa``
+   * - ``build/dsr8/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``bed3ce81e9b59ee6d37187b92fc48cbcace61426027d2d5ca0ef567bda7e3e01``
+       (one extraction, three copies)
+   * - ``views/altona_dsr8/altona_dsr.lef``
+     - ``6c72438ae17d841ff357b4809aed6dd6b751178f014517536a18839459595628``
+   * - ``views/altona_dsr8/altona_dsr_ss.lib``
+     - ``8038e69d175aa8c788bce1d952d6654bd1aaadcad77c397addcf6f1310c46e54``
+   * - ``views/altona_dsr8/altona_dsr_tt.lib``
+     - ``9fba57cc749beb2d4471847fb70872a29c84aaf95fe3e29c2c239628738d1b4d``
+   * - ``views/altona_dsr8/altona_dsr_ff.lib``
+     - ``5ea815266a58415fcd42c0ecc3de37c89e4389ad9e25485eb391fcf864bc062d``
+   * - ``views/altona_dsr8/altona_dsr_func.sdc``
+     - ``1ac48a5d2cfbb25aea5f52bbede365a04cfd69e609f431b44e857991e640bd25``
+   * - ``views/altona_dsr8/altona_dsr_shift.sdc``
+     - ``e68a2cc168a08a2deeb660df09157674726333910b0cad0ac3b7e08c15c54e60``
+   * - ``views/altona_dsr8/altona_dsr_scan_chains.txt``
+     - ``f9dc78d5f8ac721da64c0a9fc06d0cef4887a169010073a9083b32256f51b64b``
+
 Release 2.0
 -----------
 

@@ -807,8 +807,9 @@ scan pins are on the south edge.
      - d8a, commit 79a048e
 
 The derivative's RTL froze at its first full pass (run d8a: SIGNOFF FAIL on
-the missing record alone). Its RTL is that of commit 79a048e, and a later change
-to it needs a reason from a report, a review or a failing test.
+the missing record alone, commit 79a048e). Release 2.1 changes it only in the
+peak picker's reseed binding, for a failing case (design review D9), and a
+later change needs a reason from a report, a review or a failing test.
 
 The core is split into three regions whose widths follow the area of their own
 cells and macros at the same density, not thirds:
@@ -906,8 +907,8 @@ on ``N_BINS``.
      - 55,200
      - about 57,000
    * - placed cells, measured
-     - 51,364
-     - 57,048 (run d8a, at the RTL freeze), 56,970 (run d8c)
+     - 51,364 (release 1.2), 51,769 (release 1.3, run r13b)
+     - 57,048 (run d8a, at the RTL freeze), 56,855 (release 2.1, run r21a)
 
 Release 1.2's estimate comes from the sizing rule above, and its measured count
 from the release build (Altona-DSR releases, Results of 1.2). The

@@ -5,178 +5,178 @@ image processor, one instance per 1,024-pixel tap group of the TDI sensor line.
 It measures the skew of the die grid in every frame with a banked Hough vote over
 a set of angle bins, reports the angle and the street-edge offsets, and deskews
 the 4 Gpixel/s stream with a three-pass shear. It is implemented on ASAP7 with M8
-and M9 removed (seven metals) at 1.0 GHz. Two products are built from one source:
+and M9 removed (seven metals) at 1.0 GHz. Two products are built from one source,
+each on a layout of its own:
 
-- release 2.0, the eight-bin derivative (level `altona_dsr8`): eight angle
-  bins at 0.030 degree steps, fourteen 128x64 register-file macros and the fix
-  of design review D8, on a layout of its own, and
-- release 1.2 (level `altona_dsr`): six angle bins and twelve macros, a
-  functional ECO on release 1.0's layout, which stays available beside it.
+- release 2.1, the eight-bin derivative (level `altona_dsr8`): eight angle
+  bins at 0.030 degree steps and fourteen 128x64 register-file macros, and
+- release 1.3 (level `altona_dsr`): six angle bins and twelve macros, in
+  release 1.0's outline.
 
-![routed layout of release 2.0](runs/dsr8_small.png)
+Both bind a reseed to the first frame end after it, count both frame ends of a
+beat with `pi_sof` and `pi_eof` inside a frame, and time `scan_en` in the
+`shift` mode (design review D9, D8 and D10).
 
-Layout of release 2.0: line buffers on the west edge, eight vote banks in two
+![routed layout of release 2.1](runs/release21_small.png)
+
+Layout of release 2.1: line buffers on the west edge, eight vote banks in two
 rows of four (VB0 to VB3 north, VB4 to VB7 south) as two facing pairs a row,
 the clock pins in the gap between the pairs of the south row, and the line
 stores on the east edge.
 
-## Release 2.0: targets and results
+## Release 2.1: targets and results
 
-Run rel20 is `make signoff` in a clean clone of the release commit a96c557
-with an empty `build/`. It built both products, the derivative first: its
-copy, synthesis, layout, views, sign-off and own checks, then release 1.2's
-base, patch stages, views, both sign-offs and own checks. All 31 steps
-passed in 2 hours 52 minutes (11:41 to 14:33 UTC); the listed bench miss of
-the 1.2 copy (D8) failed as listed.
-
-The derivative's DEF, netlist, parasitics and views are byte for byte those
-of run d8c, whose routing stage had been taken from a scratch run of the
-route repair, and of run rel20a (`make dsr8-gds` in a clean clone of
-4aa9877); `runs/release20.rst` gives the sums.
+Run r21a is `make dsr8-gds`, `make dsr8-views`, `signoff run
+signoff/altona_dsr8.toml --record` and the own checks on commit 330908e, in a
+build folder that held only release 1.0's synthesis and platform. Run r21r is
+`signoff run signoff/altona_dsr8.toml --release` on the same build.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
-| sign-off (`signoff run signoff/altona_dsr8.toml`) | SIGNOFF PASS | SIGNOFF PASS, 30 passed (`rebuilt` 7 of 7, `record` 17 of 17 against d8c's row) | a96c557, rel20 |
-| release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed | a96c557, rel20r |
-| hand-off views equal to those just built (`rebuilt`) | all | 7 of 7 (LEF, Liberty at SS, TT, FF, SDC per mode, scan chains in `views/altona_dsr8/`) | a96c557, rel20 |
-| throughput, latency, frame-gap update | at least 4000, at most 800, at most 256 | 4000, 560, 197 | a96c557, rel20 |
+| sign-off (`signoff run signoff/altona_dsr8.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`record` not applicable: the run recorded its figures) | 330908e, r21a |
+| release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed (`record` 17 of 17 against the row of r21a) | 330908e, r21r |
+| hand-off views equal to those just built (`rebuilt`) | all | 7 of 7 (LEF, Liberty at SS, TT, FF, SDC per mode, scan chains in `views/altona_dsr8/`) | 330908e, r21a |
+| throughput, latency, frame-gap update | at least 4000, at most 800, at most 256 | 4000, 560, 197 | 330908e, r21a |
 | angle error, clean edge, 8 bins | one bin step (1966 units) | 1147 units (0.0175 degree) | 79a048e, model test_angle_sweep |
-| bench runs on RTL and netlists | all pass | 16 of 16 bench items, 24 of 24 gate-level items (synthesis and final netlist) | a96c557, rel20 |
-| listed bench misses | none | none | a96c557, rel20 |
-| coverage | at least 90% | lines 99.38%, branches 97.83% | a96c557, rel20 |
-| mutants caught | 26 of 30, 14 of 20; release 1.2's 28 of 30, 17 of 20 | 28 of 30, 16 of 20 (survivors argued in `runs/mutants5.rst`); seed-1 draw, no bar, 30 of 30 and 17 of 20 (survivors argued in `runs/mutants6.rst`) | a96c557, rel20; bca2314, d8_mut23_s1 |
-| setup slack | at least 0 | +140.3 ps func SS, +4,453 ps shift SS | a96c557, rel20 |
-| hold slack | at least 0 | +1.7 ps at FF, +16.6 ps at SS | a96c557, rel20 |
-| final netlist against synthesis (`equiv`) | proved | 8,911 of 8,911 registers, 157 of 157 outputs, 2,044 macro inputs | a96c557, rel20 |
-| routing, DRC, LVS | no new class | pass; router violations 0 after the scripted repair of one; DRC on 219 of 260 windows (84.2%) by the default draw and eight `--seed` draws on rel20's GDS, all passing | a96c557, rel20 and its draws |
-| die area (goal of the specification's limits) | at most 23,149 um2 | 191.376 x 120.960 um | a96c557, rel20 |
-| placed cells | about 57,000 planned, at most 100,000 | 56,970; 52,663 synthesized | a96c557, rel20 |
-| static drop, sign-off (`ir`) | 3% | VDD 1.43%, VSS 1.57% | a96c557, rel20 |
-| static drop per rail at TT (`make dsr8-ir-report`) | block share 2.0% | VDD 1.78%, VSS 1.66% | a96c557, rel20 |
-| M6 and M7 strap track share | at most 25% each | 23.1%, 21.8% | a96c557, rel20 |
-| SLVT share of cells | at most 32% | 13.2% of 56,970 | a96c557, rel20 |
-| scan chains | at most 400 flip-flops each | 32 chains, longest 281, each flushed | a96c557, rel20 |
-| longest scan-port net | at most 60 um | 47.4 um | a96c557, rel20 |
-| no shape above M7 in the GDS | none | pass | a96c557, rel20 |
-| reset X-check | no unknown control output | none | a96c557, rel20 |
-| abstract against flat timing (`make dsr8-check-abstract`) | within 1 ps | 874 arcs a corner, 0.00 ps; misses on a wrong corner and a moved pin | a96c557, rel20 |
-| floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | a96c557, rel20 |
-| power, workload at TT | none set | 139.3 mW (release 1.2: 121.0 mW) | a96c557, rel20 |
-| CI (`.ci/run`, clean clone) | near 20 min | 14 of 14 steps, 9 min 50 s (derivative synthesis and placement, function checks of all three configurations) | a96c557, ci23b |
+| bench runs on RTL and netlists | all pass | 16 of 16 bench items, 24 of 24 gate-level items (synthesis and final netlist) | 330908e, r21a |
+| listed bench misses | none | none | 330908e |
+| coverage | at least 90% | lines 99.38%, branches 97.86% | 330908e, r21a |
+| mutants caught | 26 of 30, 14 of 20; release 1.3's 28 of 30, 17 of 20 | 28 of 30, 16 of 20 (the survivors of release 2.0, argued in `runs/mutants5.rst`) | 330908e, r21a |
+| setup slack | at least 0 | +99.5 ps func SS, +3,479.6 ps shift SS (`scan_en` with its 5 ns budget) | 330908e, r21a |
+| hold slack | at least 0 | +4.3 ps at FF, +28.7 ps at SS, in both modes | 330908e, r21a |
+| final netlist against synthesis (`equiv`) | proved | 8,912 of 8,912 registers, 157 of 157 outputs, 2,044 macro inputs | 330908e, r21a |
+| routing, DRC, LVS | no new class | pass; router violations 0 with no repair; DRC by the default draw and `--seed` 37, 31, 3 and 9, 52 of 260 windows each, all passing (about 170 windows in all) | 330908e, r21a and its draws |
+| die area (goal of the specification's limits) | at most 23,149 um2 | 191.376 x 120.960 um | 330908e, r21a |
+| placed cells | about 57,000 planned, at most 100,000 | 56,855; 52,571 synthesized | 330908e, r21a |
+| static drop, sign-off (`ir`, workload's power) | 3% | VDD 1.53%, VSS 1.56% | 330908e, r21a |
+| static drop per rail at TT (`make dsr8-ir-report`, uniform activity 0.1) | block share 2.0% | VDD 1.69%, VSS 1.66% | 330908e, r21a |
+| M6 and M7 strap track share | at most 25% each | 23.1%, 21.8% | 330908e, r21a |
+| SLVT share of cells | at most 32% | 12.8% of 56,855 | 330908e, r21a |
+| scan chains | at most 400 flip-flops each | 32 chains, longest 281, each flushed | 330908e, r21a |
+| longest scan-port net | at most 60 um | 53.0 um | 330908e, r21a |
+| no shape above M7 in the GDS | none | pass | 330908e, r21a |
+| reset X-check | no unknown control output | none | 330908e, r21a |
+| abstract against flat timing (`make dsr8-check-abstract`) | within 1 ps | 882 arcs a corner, 0.00 ps; misses on a wrong corner and a moved pin | 330908e, r21a |
+| floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | 330908e, r21a |
+| power, workload at TT | none set | 139.3 mW (release 1.3: 121.0 mW) | 330908e, r21a |
+| CI (`.ci/run`, clean clone) | near 20 min | 14 of 14 steps, 11 min 0 s beside a layout run (derivative synthesis and placement, function checks with mutants and coverage of 1.3 and 2.1, bench of 1.0) | a62856e, ci29a |
 
-Open for release 2.0:
+## Release 1.3: targets and results
 
-- The control draw of mutants catches 16 of 20, one below release 1.2's 17,
-  which the derivative was to match. The four survivors (90, 97, 101, 103)
-  change no output that the specification defines, as `runs/mutants5.rst`
-  argues from the RTL and from logs of every run, so no test was added. The
-  seed-1 draw's survivors 98, 100 and 104 are argued in `runs/mutants6.rst`,
-  from the RTL and the logs, not proved.
-- Mutant 99 is caught on the reading that a bad frame's output markers are
-  defined (Altona-DSR interface, section Pixel output). Release 1.2's copy has the same
-  expression, and its record argues it as changing only a bad frame's output;
-  its bench was not changed.
+Run r13b is the same sequence for release 1.3 (`make dsr6-gds`, `make
+dsr6-views`, `signoff run signoff/altona_dsr6.toml --record`, own checks) on
+commit a62856e, and run r13r is its `--release` run. The first run of 1.3,
+r13a on 330908e, signed off but its drop at TT reached VDD 2.21% and VSS
+2.03%, over the block's share. Commit a62856e moves the core M5 pairs next to
+the macro edges, where the macro clock buffers had stood 7 um from a strap.
+
+| target | limit | result | commit, run |
+|---|---|---|---|
+| sign-off (`signoff run signoff/altona_dsr6.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`record` not applicable: the run recorded its figures) | a62856e, r13b |
+| release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed (`record` 17 of 17 against the row of r13b) | a62856e, r13r |
+| hand-off views equal to those just built (`rebuilt`) | all | 7 of 7 (in `views/`) | a62856e, r13b |
+| throughput, latency, frame-gap update | at least 4000, at most 800, at most 256 | 4000, 560, 195 | a62856e, r13b |
+| angle error, clean edge, 6 bins | one bin step (2752 units) | 1474 units (0.0225 degree) | 1190372, model test_angle_sweep |
+| bench runs on RTL and final netlist | all pass | 16 of 16, 24 of 24 gate-level items | a62856e, r13b |
+| listed bench misses | none | none (D8, listed in release 1.2, now passes as run `double_end`) | a62856e |
+| coverage | at least 90% | lines 99.38%, branches 97.86% | a62856e, r13b |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (release 1.2's survivors) | a62856e, r13b |
+| setup slack | at least 0 | +140.3 ps func SS, +3,738.0 ps shift SS | a62856e, r13b |
+| hold slack | at least 0 | +6.7 ps at FF, +27.4 ps at SS, in both modes | a62856e, r13b |
+| final netlist against synthesis (`equiv`) | proved | 7,982 of 7,982 registers, 157 of 157 outputs, 1,752 macro inputs | a62856e, r13b |
+| routing, DRC, LVS | no new class | pass; router violations 0; DRC by the default draw and `--seed` 37, 31, 3 and 9, 46 of 228 windows each, all passing (about 145 windows in all) | a62856e, r13b and its draws |
+| die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | a62856e, r13b |
+| placed cells | at most 100,000 | 51,769; 47,191 synthesized | a62856e, r13b |
+| static drop, sign-off (`ir`, workload's power) | 3% | VDD 1.15%, VSS 1.30% | a62856e, r13b |
+| static drop per rail at TT (`make dsr6-ir-report`, uniform activity 0.1) | block share 2.0% | VDD 1.56%, VSS 1.79% | a62856e, r13b |
+| M6 and M7 strap track share, SLVT share | at most 25% each, at most 32% | 23.6%, 21.6%; 12.9% of 51,769 | a62856e, r13b |
+| abstract against flat timing | within 1 ps | 882 arcs a corner, 0.00 ps | a62856e, r13b |
+| scan chains, scan-port net, reset X-check, layers | 400 a chain, 60 um, no unknown, nothing above M7 | 32 chains, longest 251, flushed; 47.7 um; none; pass | a62856e, r13b |
+| power, workload at TT | none set | 121.0 mW | a62856e, r13b |
+
+Open for both releases:
+
+- `make signoff` was not run from a clean clone of the release commit. The
+  figures come from runs r21a (commit 330908e) and r13b (commit a62856e) in
+  one build folder, in which every stage of both products was built from those
+  commits.
+- DRC judged five draws of windows on release 2.1 (about 170 of 260 windows)
+  and five on release 1.3 (about 145 of 228); the other windows were not
+  checked. The window counts come from the positions of the clips, which the
+  sign-off reports only by number.
+- Hold slack at FF is +4.3 ps (2.1) and +6.7 ps (1.3). The views hold it, but
+  a chip level that times the block flat must expect a few picoseconds less.
+- The control draw of mutants catches 16 of 20 on release 2.1, one below
+  release 1.3's 17. Its survivors 90, 97, 101 and 103 are release 2.0's and
+  keep the arguments of `runs/mutants5.rst` (the logs of every output equal, or
+  differing only in a bad frame's pixels), which are not proofs. The seed-1
+  draw was not repeated on these releases.
 - No run can give votes to frames that join a waiting sequence, since such a
   frame is shorter than the 512 beats before the first vote (design review,
   V4). The bench judges the score and end-bin flag of shared results instead.
-- DRC did not judge 41 of the die's 260 windows (listed in
-  `runs/release20.rst`), most of them at the line-buffer and line-store
-  macros.
-- Hold slack at FF is +1.7 ps. The block's views hold it, but a chip level
-  that times the block flat must expect a few picoseconds less.
 
-The integration notes (`doc/integration.rst`) give the derivative's outline,
-pins, feed points, views and what differs at the ports from release 1.2, and
-the release notes (`doc/release.rst`) its build, figures and checksums.
+The integration notes (`doc/integration.rst`) give what changed at the ports
+and in the views since releases 2.0 and 1.2, the outlines, pins, feed points
+and views of both releases, and the release notes (`doc/release.rst`) their
+build, figures and checksums.
 
-## Release 1.2
+## The products' source and build
 
-Release 1.2 is a functional ECO on release 1.0's layout that corrects design
-review D5, D6 and D7 (D3 and D4 came with 1.1). Its figures come from run
-rel12h (`make signoff` in a clean clone of b1d7ba5, 18 steps in 1 hour 46
-minutes); run rel20 rebuilt it from a96c557 with the same DEF and netlist sums
-(`check-base`, `check-release11`) and both of its sign-offs passed again.
-Its final DEF, netlist, parasitics and views in rel20 are byte for byte
-rel12h's, and its own checks passed with rel12h's figures.
-
-| target | limit | result | commit, run |
-|---|---|---|---|
-| sign-off of the ECO configuration | SIGNOFF PASS | SIGNOFF PASS, 31 passed (and `--release`) | b1d7ba5, rel12h and rel12hr; a96c557, rel20 |
-| sign-off of the frozen design, release 1.0 | SIGNOFF PASS | SIGNOFF PASS, 29 passed | b1d7ba5, rel12h; a96c557, rel20 |
-| throughput, latency, frame-gap update | at least 4000, at most 800, at most 256 | 4000, 560, 195 | b1d7ba5, rel12h |
-| angle error, clean edge, 6 bins | one bin step (2752 units) | 1474 units (0.0225 degree) | 1190372, model test_angle_sweep |
-| bench runs on RTL and final netlist | all pass | 16 of 16, 24 of 24 gate-level items | b1d7ba5, rel12h |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; seed-1 draw 29 of 30, 18 of 20 | b1d7ba5, rel12h; 600f3db, mut12s1i |
-| setup slack, sign-off | at least 0 | +116.2 ps func SS, +4529 ps shift SS | b1d7ba5, rel12h |
-| hold slack, sign-off | at least 0 | +4.4 ps at FF, +27.0 ps at SS | b1d7ba5, rel12h |
-| ECO against release 1.1 (`[frozen]`) | pins, outline, tree, placement kept | all kept; 368 cells added, 134 removed, 806 nets rerouted; goals 9 of 9 | b1d7ba5, rel12h |
-| routing, DRC, LVS | no new class | pass; DRC on 184 of 228 windows with nine seed draws | b1d7ba5, rel12h; 72482b0, rel12g's draws |
-| die area (goal) | at most 20,623 um2 | 180.144 x 114.480 um | b1d7ba5, rel12h |
-| static drop per rail at TT | block share 2.0% | VDD 1.80%, VSS 1.87% | b1d7ba5, rel12h |
-| M6 and M7 strap track share, SLVT share | at most 25% each, at most 32% | 23.6%, 21.6%; 13.4% of 51,364 | b1d7ba5, rel12h |
-| abstract against flat timing | within 1 ps | 874 arcs a corner, 0.00 ps | b1d7ba5, rel12h |
-| scan chains, reset X-check, layers | 400 a chain, no unknown, nothing above M7 | 32 chains, longest 259, flushed; none; pass | b1d7ba5, rel12h |
-
-The ECO has the form that the requirements set: `rtl/` holds release 1.0's
-RTL (the lock passes), the fixes are patches in `eco/` that make applies to
-copies under `build/eco/`, and no netlist is committed.
-`signoff/altona_dsr.toml` signs off the frozen design (release 1.0),
-`signoff/altona_dsr_eco.toml` the current ECO (the 1.2 copy, its synthesis,
-its `[frozen]` table with start `5_patch11`, and its goals). The gate-level
-patches `eco/fix_d3_d4.tcl` and `eco/fix_d5_d7.tcl` are generated by
-`scripts/eco_patch.py`, and make regenerates them and stops if they differ.
-
-Open for release 1.2: D8 (a beat with both `pi_sof` and `pi_eof`) is open in
-the design review and a listed miss of the 1.2 copy (`make bench-misses`);
-44 of its 228 windows were not judged by DRC; its seed-1 mutant 99 is argued
-as changing only a bad frame's output, which the reading of the interface
-used for release 2.0 does not support.
-
-## The derivative's source and build
-
-The derivative's source is release 1.2's copy with one patch of its own,
-`dsr8/altona_dsr8.patch` (the top's `N_BINS` default of 8, the D8 fix in the
-input unit and the peak picker, and the bench, model and case generator at
-eight bins). `make dsr8-copy` applies release 1.1's, 1.2's and the
-derivative's patches to a copy of `rtl/`, `tb/` and `model/` in
-`build/dsr8/copy` and writes its cases there, where the source can be read
-whole. `make dsr8-gds` synthesizes and lays it out in `build/dsr8/flow` with
-release 1.0's stages (`flow/config8.mk` names the copy and the build folder,
-and sets `PDN_M5_CLEAR_HALOS`), with a scripted repair of the router's last
-violations (`flow/route_repair.tcl`). `make dsr8-views` writes its views into
-`build/dsr8/views`, `signoff/altona_dsr8.toml` signs it off, and `make
-signoff-dsr8` runs all of these and the own checks. The RTL froze at commit
-79a048e, after the first full pass (run d8a), and the outline of
-191.376 x 120.960 um (23,149 um2) is a goal of the specification's limits.
+`rtl/` holds release 1.0's RTL, and each product's source is a copy with
+patches applied in order: release 1.1's and 1.2's (`eco/release_1.1.patch`,
+`eco/release_1.2.patch`), then release 1.3's (`eco/release_1.3.patch`: the D8
+fix, the reseed bound to its frame end, and the bench that tests them), and for
+the derivative `dsr8/altona_dsr8.patch` (the bin count of 8 in the RTL, bench
+and model). `make dsr6-copy` and `make dsr8-copy` write the copies with their
+cases to `build/dsr6/copy` and `build/dsr8/copy`, where the source can be read
+whole. `make dsr6-gds` and `make dsr8-gds` synthesize and lay them out in
+`build/dsr6/flow` and `build/dsr8/flow` with release 1.0's stages
+(`flow/config6.mk` holds release 1.0's outline with `FLOOR_CORE_SIZE`, and
+`flow/config8.mk` sets `PDN_M5_CLEAR_HALOS`), with a scripted repair of the
+router's last violations (`flow/route_repair.tcl`), which neither run r13b nor
+run r21a needed. `make dsr6-views` and `make dsr8-views` write the views,
+`signoff/altona_dsr6.toml` and `signoff/altona_dsr8.toml` sign them off, and
+`make signoff-dsr6` and `make signoff-dsr8` run all of these and the own checks.
+The outlines, 180.144 x 114.480 um and 191.376 x 120.960 um, are goals of the
+specification's limits.
 
 ## Releases and how they are rebuilt
 
-| release | from main | from its commit |
-|---|---|---|
-| 1.0 | `make base-gds` builds 1.0's layout (`build/flow/6_base.gds`, database `5_eco.odb`); `make check-base` compares its DEF and netlist with 1.0's sums (`eco/base.sha256`); `signoff run signoff/altona_dsr.toml` signs it off | clone a5a840d, `make signoff` |
-| 1.1 | `make check-release11` builds stage `5_patch11` from 1.0's database, the 1.1 copy and `eco/fix_d3_d4.tcl`, and compares its DEF and netlist with the sums of b5c8869's patched database (`eco/release_1.1.sha256`) | clone b5c8869, `make signoff` |
-| 1.2 | `make signoff-1.x` (or `make signoff`) builds the base, `5_patch11`, `5_patch12`, fill, GDS and views, signs off the ECO configuration and runs the own checks | clone b1d7ba5, `make signoff` (run rel12h, empty `build/`) |
-| 2.0 (eight-bin derivative) | `make signoff-dsr8` (or `make signoff`) builds its copy, synthesis, layout and views in `build/dsr8`, signs off `signoff/altona_dsr8.toml` and runs the own checks on it | clone a96c557, `make signoff` (run rel20, empty `build/`) |
+| release | how it is rebuilt |
+|---|---|
+| 2.1 (eight-bin derivative, `altona_dsr8`) | `make signoff-dsr8` (or `make signoff`) on main: its copy, synthesis, layout and views in `build/dsr8`, `signoff/altona_dsr8.toml` and the own checks |
+| 1.3 (`altona_dsr`) | `make signoff-dsr6` (or `make signoff`) on main: the same in `build/dsr6`, with `signoff/altona_dsr6.toml` |
+| 2.0 | clone a96c557, `make signoff` (run rel20) |
+| 1.2 | clone b1d7ba5, `make signoff` (run rel12h); the ECO stages and both of its sign-offs also run at 0104697 |
+| 1.1 | clone b5c8869, `make signoff` |
+| 1.0 | clone a5a840d, `make signoff` |
+
+Release 1.0's RTL stays in `rtl/`, where `make bench` and CI test it. Its layout
+and the patch stages of 1.1 and 1.2 (`flow/patch.tcl`, `eco/fix_*.tcl`,
+`signoff/altona_dsr_eco.toml`) are left out of `make signoff` and CI, and run at
+commit 0104697 and the commits above: the stages before them now repair the
+hold of `scan_en`, so `make base-gds` on main no longer gives release 1.0's
+database.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `altona_dsr` |
-| `tb/` | top-level testbench and the memory macro model |
+| `tb/` | top-level testbench and the memory macro model (release 1.0's; the products' benches are in their patches) |
 | `model/` | bit-exact Python model, frame generator, vector generator and the model's tests |
 | `tests/cases/` | bench vectors written by `model/gen_cases.py` |
 | `tests/` | benches and tests of the project's own checks |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `tech/` | seven-metal platform script and layer check |
-| `flow/` | synthesis settings and the Tcl stages from floorplan to GDS, and the own checks |
+| `flow/` | synthesis settings, the Tcl stages from floorplan to GDS, the own checks, and each product's settings (`config6.mk`, `config8.mk`) |
 | `scripts/` | the project's own target checks, stage stamps and the CI steps |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table and run records |
-| `views/` | hand-off views (LEF, Liberty per corner, SDC per mode, scan chains) of release 1.2, generated by `make views`, and of release 2.0 in `views/altona_dsr8/`, generated by `make dsr8-views` |
-| `eco/` | the RTL patches of releases 1.1 and 1.2, their gate-level patches (generated), the sums of release 1.0's and 1.1's patched databases, and the copies' runs that fail on the frozen RTL |
-| `dsr8/` | the eight-bin derivative's patch on release 1.2's copy (RTL, bench, model and cases generator) |
+| `views/` | hand-off views (LEF, Liberty per corner, SDC per mode, scan chains) of release 1.3, generated by `make dsr6-views`, and of release 2.1 in `views/altona_dsr8/`, generated by `make dsr8-views` |
+| `eco/` | the RTL patches of releases 1.1, 1.2 and 1.3; the gate-level patches of 1.1 and 1.2 (generated) and the sums of release 1.0's and 1.1's patched databases, which the build no longer uses; the copies' runs that fail on the frozen RTL |
+| `dsr8/` | the eight-bin derivative's patch on release 1.3's copy (the bin count in the RTL, bench and model) |
 
 ## Tools
 
@@ -188,26 +188,16 @@ with numpy, and pytest (installed by `.ci/run` when missing).
 ## Use
 
     make ci          # the test command: everything that CI runs
-    make synth       # synthesis of rtl/ (release 1.0) into the database
-    make eco-copies  # the release patches applied to copies under build/eco
-    make place       # floorplan, scan, power grid and placement
-    make base-gds    # clock trees, routing, fill and GDS of the frozen design (release 1.0)
-    make gds         # the same to 5_eco, then the 1.1 and 1.2 patch stages, fill and GDS
-    make views       # hand-off views into build/views (then check-abstract, test-abstract)
-    make ir-report pictures   # drop per rail with maps, layout and density pictures
-    make bench-misses         # the listed bench misses, which fail on the current RTL
-    make check-base  # the ECO's start against release 1.0's DEF and netlist
-    make check-release11      # stage 5_patch11 against release 1.1's DEF and netlist
-    make signoff     # both products, release 2.0 first: flow to GDS, views, signoff run and own checks (hours)
-    make check-targets scan-flush reset-xcheck vt-mix
-    make bench       # signoff run --only lock,design,bench
-    make signoff-1.x signoff-dsr8   # make signoff for one product alone
+    make signoff     # both products, release 2.1 first: flow to GDS, views, signoff run and own checks (hours)
+    make signoff-dsr6 signoff-dsr8   # make signoff for one product alone
 
-    make dsr8-copy   # the derivative's source, whole, in build/dsr8/copy
-    make dsr8-TARGET # TARGET of the derivative in build/dsr8: dsr8-synth, dsr8-place,
-                     # dsr8-check-targets, dsr8-gds, dsr8-views, dsr8-check-abstract,
-                     # dsr8-scan-flush, dsr8-ir-report, ...
+    make dsr6-copy   # release 1.3's source, whole, in build/dsr6/copy (dsr8-copy: the derivative's)
+    make dsr6-TARGET # TARGET of release 1.3 in build/dsr6, dsr8-TARGET of release 2.1 in build/dsr8:
+                     # synth, place, check-targets, test-targets, gds, views, check-abstract,
+                     # test-abstract, scan-flush, reset-xcheck, vt-mix, ir-report, pictures
+
+    make bench       # signoff run --only lock,design,bench on release 1.0's RTL (rtl/)
 
 Stages rebuild when the content of their inputs changes (stamps under
-`build/flow/stamps` and `build/dsr8/flow/stamps`), so `build/` can be kept
-across checkouts.
+`build/dsr6/flow/stamps`, `build/dsr8/flow/stamps` and `build/flow/stamps`), so
+`build/` can be kept across checkouts.
