@@ -5,7 +5,7 @@ Release 2.1 and release 1.3
 ---------------------------
 
 Releases 2.1 (the eight-bin derivative, level ``altona_dsr8``) and 1.3 (level
-``altona_dsr``, six bins) are commit <<RELCOMMIT>>. They come from one change
+``altona_dsr``, six bins) are commit df559c5. They come from one change
 to both products:
 
 * a reseed is bound to the first frame end that reaches the peak picker after

@@ -250,6 +250,53 @@ Runs
        (``rebuilt`` 7 of 7), and ``--release`` 30 passed; release 1.2's
        sign-offs 31 and 29 passed, its files equal to rel12h's
      - release20.rst
+   * - scan_en check
+     - 330908e (before the flow change)
+     - ``shift`` constraints on the clock tree databases of the first
+       attempt of both products, hold paths of ``scan_en`` cut in the flow
+     - 
+     - 
+     - -0.0473 (2.1, SS), -0.0139 (1.3, SS), all at ``scan_en``
+     - 
+     - 
+     - runs stopped, restarted from the clock tree stage with the hold
+       repair of ``scan_en``
+     - release13_21.rst
+   * - r21a, r21r
+     - 330908e
+     - ``make dsr8-gds``, ``dsr8-views``, ``signoff run --record``, own
+       checks; then ``--release``
+     - +0.099 (SS)
+     - 0
+     - +0.0043 (FF)
+     - 0
+     - 0 router violations; DRC (default draw) and LVS pass
+     - SIGNOFF PASS altona_dsr8, 29 passed; --release 30 passed; 56,855 cells
+     - release13_21.rst
+   * - r13a
+     - 330908e
+     - ``make dsr6-gds``, ``dsr6-views``, ``signoff run --record``, own
+       checks
+     - +0.136 (SS)
+     - 0
+     - +0.0056 (FF)
+     - 0
+     - 0 router violations; DRC (default draw) and LVS pass
+     - SIGNOFF PASS altona_dsr, 29 passed; own drop at TT VDD 2.21%, VSS
+       2.03%, over the block's 2.0%; 51,202 cells
+     - release13_21.rst
+   * - r13b, r13r
+     - a62856e
+     - as r13a from the power grid stage, M5 pairs clear of the macro edges;
+       then ``--release``
+     - +0.140 (SS)
+     - 0
+     - +0.0067 (FF)
+     - 0
+     - 0 router violations; DRC (default draw) and LVS pass
+     - SIGNOFF PASS altona_dsr, 29 passed; --release 30 passed; own drop
+       VDD 1.56%, VSS 1.79%; 51,769 cells
+     - release13_21.rst
 
 Function runs (``signoff run --only``):
 
@@ -355,53 +402,6 @@ Function runs (``signoff run --only``):
        5, 2, 11
      - all pass, 0 violations; with the default draw 219 of 260 windows
      - release20.rst
-   * - scan_en check
-     - 330908e (before the flow change)
-     - ``shift`` constraints on the clock tree databases of the first
-       attempt of both products, hold paths of ``scan_en`` cut in the flow
-     - 
-     - 
-     - -0.0473 (2.1, SS), -0.0139 (1.3, SS), all at ``scan_en``
-     - 
-     - 
-     - runs stopped, restarted from the clock tree stage with the hold
-       repair of ``scan_en``
-     - release13_21.rst
-   * - r21a, r21r
-     - 330908e
-     - ``make dsr8-gds``, ``dsr8-views``, ``signoff run --record``, own
-       checks; then ``--release``
-     - +0.099 (SS)
-     - 0
-     - +0.0043 (FF)
-     - 0
-     - 0 router violations; DRC (default draw) and LVS pass
-     - SIGNOFF PASS altona_dsr8, 29 passed; --release 30 passed; 56,855 cells
-     - release13_21.rst
-   * - r13a
-     - 330908e
-     - ``make dsr6-gds``, ``dsr6-views``, ``signoff run --record``, own
-       checks
-     - +0.136 (SS)
-     - 0
-     - +0.0056 (FF)
-     - 0
-     - 0 router violations; DRC (default draw) and LVS pass
-     - SIGNOFF PASS altona_dsr, 29 passed; own drop at TT VDD 2.21%, VSS
-       2.03%, over the block's 2.0%; 51,202 cells
-     - release13_21.rst
-   * - r13b, r13r
-     - a62856e
-     - as r13a from the power grid stage, M5 pairs clear of the macro edges;
-       then ``--release``
-     - +0.140 (SS)
-     - 0
-     - +0.0067 (FF)
-     - 0
-     - 0 router violations; DRC (default draw) and LVS pass
-     - SIGNOFF PASS altona_dsr, 29 passed; --release 30 passed; own drop
-       VDD 1.56%, VSS 1.79%; 51,769 cells
-     - release13_21.rst
    * - r21a DRC draws
      - 330908e
      - ``--only drc --seed N`` on the GDS of r21a, seeds 37, 31, 3, 9
