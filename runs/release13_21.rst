@@ -42,8 +42,13 @@ D8 in release 1.3
 
 The 1.3 patch carries the derivative's input unit and peak picker changes and
 its bench, with ``N_BINS`` kept at 6. The 1.2 copy's listed miss ``double_end``
-(``make bench-misses`` failed it as listed in rel20) is now a bench run of
-release 1.3, and passes on its RTL and final netlist.
+still fails on the 1.2 copy's RTL (``scripts/bench_misses.py`` on
+``build/eco/1.2``)::
+
+   MISS        double_end: 15 mismatches, first cycle 6375: result of FRAMES 3 to 4 expected frame 4, got 3;
+
+and is now a bench run of release 1.3, which passes on its RTL and final
+netlist.
 
 scan_en
 -------

@@ -28,7 +28,8 @@ stores on the east edge.
 
 Run r21a is `make dsr8-gds`, `make dsr8-views`, `signoff run
 signoff/altona_dsr8.toml --record` and the own checks on commit 330908e, in a
-build folder that held only release 1.0's synthesis and platform. Run r21r is
+build folder that started with release 1.0's synthesis and the platform alone.
+Run r21r is
 `signoff run signoff/altona_dsr8.toml --release` on the same build.
 
 | target | limit | result | commit, run |
@@ -57,7 +58,7 @@ build folder that held only release 1.0's synthesis and platform. Run r21r is
 | no shape above M7 in the GDS | none | pass | 330908e, r21a |
 | reset X-check | no unknown control output | none | 330908e, r21a |
 | abstract against flat timing (`make dsr8-check-abstract`) | within 1 ps | 882 arcs a corner, 0.00 ps; misses on a wrong corner and a moved pin | 330908e, r21a |
-| floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | 330908e, r21a |
+| floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | 330908e, r21a; a62856e, ci29a (failing inputs) |
 | power, workload at TT | none set | 139.3 mW (release 1.3: 121.0 mW) | 330908e, r21a |
 | CI (`.ci/run`, clean clone) | near 20 min | 14 of 14 steps, 11 min 0 s beside a layout run (derivative synthesis and placement, function checks with mutants and coverage of 1.3 and 2.1, bench of 1.0) | a62856e, ci29a |
 
