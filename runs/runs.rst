@@ -420,3 +420,9 @@ Function runs (``signoff run --only``):
      - all pass, 0 violations; with the default draw five draws of 46 of 228
        windows, about 145 windows in all (from the clips' positions)
      - release13_21.rst
+   * - ci29b
+     - 30b9e0b
+     - ``.ci/run`` in a clean clone beside the lock, empty HOME, system
+       PATH
+     - 14 of 14 steps, 11 min 27 s
+     - release13_21.rst

@@ -60,7 +60,7 @@ Run r21r is
 | abstract against flat timing (`make dsr8-check-abstract`) | within 1 ps | 882 arcs a corner, 0.00 ps; misses on a wrong corner and a moved pin | 330908e, r21a |
 | floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | 330908e, r21a; a62856e, ci29a (failing inputs) |
 | power, workload at TT | none set | 139.3 mW (release 1.3: 121.0 mW) | 330908e, r21a |
-| CI (`.ci/run`, clean clone) | near 20 min | 14 of 14 steps, 11 min 0 s beside a layout run (derivative synthesis and placement, function checks with mutants and coverage of 1.3 and 2.1, bench of 1.0) | a62856e, ci29a |
+| CI (`.ci/run`, clean clone) | near 20 min | 14 of 14 steps, 11 min 27 s (derivative synthesis and placement, function checks with mutants and coverage of 1.3 and 2.1, bench of 1.0) | 30b9e0b, ci29b |
 
 ## Release 1.3: targets and results
 
