@@ -28,7 +28,12 @@ commit 330908e and run r13b release 1.3 from commit a62856e (flow, views,
    SIGNOFF PASS altona_dsr8: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS altona_dsr: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``make signoff`` was not run from a clean clone of the release commit.
+From clean clones of 6cedea5 (documents only after df559c5) with an empty
+``build/``, ``make signoff-dsr8`` (run rel29a, 79 min 35 s) and ``make
+signoff-dsr6`` (run rel29b, 90 min 1 s) passed all 13 steps each. Their DEF,
+netlists and views are byte for byte those of r21a and r13b, and each
+sign-off ended ``SIGNOFF PASS`` with 30 passed (``rebuilt`` 7 of 7, ``record``
+17 of 17).
 
 Function against releases 2.0 and 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +182,6 @@ and about 145 of 1.3; the others were not checked on these releases.
 Open items
 ~~~~~~~~~~
 
-- ``make signoff`` from a clean clone of the release commit was not run.
 - DRC judged about 170 of 260 windows of 2.1 and about 145 of 228 of 1.3.
 - The control draw of mutants catches 16 of 20 on release 2.1, one below
   release 1.3's 17; the survivors are argued, not proved

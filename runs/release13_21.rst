@@ -230,10 +230,24 @@ two buffers. The drop report and the sign-off::
 
 All own checks passed on r13b as on r13a; its views replace r13a's.
 
+Clean builds
+------------
+
+Runs rel29a and rel29b ran ``make signoff-dsr8`` and ``make signoff-dsr6`` in
+two clean clones of 6cedea5 with an empty ``build/``, side by side::
+
+   rel29a: signoff: 13 passed, 0 failed   (79 min 35 s)
+   rel29a: SIGNOFF PASS altona_dsr8: 30 passed; not applicable: frozen, antenna, levels, faults
+   rel29b: signoff: 13 passed, 0 failed   (90 min 1 s)
+   rel29b: SIGNOFF PASS altona_dsr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Their DEF files (9c02d626... and 4615321b...), netlists and views are byte for
+byte those of r21a and r13b, so ``rebuilt`` passed 7 of 7 and ``record`` 17 of
+17 against the recorded rows, and the own drop reports read the same.
+
 Not run
 -------
 
-- ``make signoff`` in a clean clone of the release commit.
 - DRC on every window: five draws on each GDS (default and seeds 37, 31, 3,
   9) judged about 170 of 2.1's 260 windows and about 145 of 1.3's 228, by the
   positions of their clips.

@@ -297,6 +297,18 @@ Runs
      - SIGNOFF PASS altona_dsr, 29 passed; --release 30 passed; own drop
        VDD 1.56%, VSS 1.79%; 51,769 cells
      - release13_21.rst
+   * - rel29a, rel29b
+     - 6cedea5
+     - ``make signoff-dsr8`` and ``make signoff-dsr6`` in clean clones with an
+       empty ``build/``
+     - +0.099, +0.140 (SS)
+     - 0
+     - +0.0043, +0.0067 (FF)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 13 of 13 steps each, 79 and 90 min; SIGNOFF PASS 30 passed each; DEF,
+       netlists and views equal to r21a's and r13b's
+     - release13_21.rst
 
 Function runs (``signoff run --only``):
 

@@ -30,12 +30,15 @@ Run r21a is `make dsr8-gds`, `make dsr8-views`, `signoff run
 signoff/altona_dsr8.toml --record` and the own checks on commit 330908e, in a
 build folder that started with release 1.0's synthesis and the platform alone.
 Run r21r is
-`signoff run signoff/altona_dsr8.toml --release` on the same build.
+`signoff run signoff/altona_dsr8.toml --release` on the same build. Run rel29a,
+`make signoff-dsr8` in a clean clone of 6cedea5 with an empty `build/`, passed
+all 13 steps in 79 min 35 s with the same DEF, netlist and views, and its
+sign-off ended SIGNOFF PASS, 30 passed (`rebuilt` 7 of 7, `record` 17 of 17).
 
 | target | limit | result | commit, run |
 |---|---|---|---|
 | sign-off (`signoff run signoff/altona_dsr8.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`record` not applicable: the run recorded its figures) | 330908e, r21a |
-| release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed (`record` 17 of 17 against the row of r21a) | 330908e, r21r |
+| release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed (`record` 17 of 17 against the row of r21a) | 330908e, r21r; 6cedea5, rel29a |
 | hand-off views equal to those just built (`rebuilt`) | all | 7 of 7 (LEF, Liberty at SS, TT, FF, SDC per mode, scan chains in `views/altona_dsr8/`) | 330908e, r21a |
 | throughput, latency, frame-gap update | at least 4000, at most 800, at most 256 | 4000, 560, 197 | 330908e, r21a |
 | angle error, clean edge, 8 bins | one bin step (1966 units) | 1147 units (0.0175 degree) | 79a048e, model test_angle_sweep |
@@ -70,11 +73,14 @@ commit a62856e, and run r13r is its `--release` run. The first run of 1.3,
 r13a on 330908e, signed off but its drop at TT reached VDD 2.21% and VSS
 2.03%, over the block's share. Commit a62856e moves the core M5 pairs next to
 the macro edges, where the macro clock buffers had stood 7 um from a strap.
+Run rel29b, `make signoff-dsr6` in a clean clone of 6cedea5 with an empty
+`build/`, passed all 13 steps in 90 min 1 s with r13b's DEF, netlist and
+views, and its sign-off ended SIGNOFF PASS, 30 passed.
 
 | target | limit | result | commit, run |
 |---|---|---|---|
 | sign-off (`signoff run signoff/altona_dsr6.toml`) | SIGNOFF PASS | SIGNOFF PASS, 29 passed (`record` not applicable: the run recorded its figures) | a62856e, r13b |
-| release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed (`record` 17 of 17 against the row of r13b) | a62856e, r13r |
+| release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS, 30 passed (`record` 17 of 17 against the row of r13b) | a62856e, r13r; 6cedea5, rel29b |
 | hand-off views equal to those just built (`rebuilt`) | all | 7 of 7 (in `views/`) | a62856e, r13b |
 | throughput, latency, frame-gap update | at least 4000, at most 800, at most 256 | 4000, 560, 195 | a62856e, r13b |
 | angle error, clean edge, 6 bins | one bin step (2752 units) | 1474 units (0.0225 degree) | 1190372, model test_angle_sweep |
@@ -97,10 +103,6 @@ the macro edges, where the macro clock buffers had stood 7 um from a strap.
 
 Open for both releases:
 
-- `make signoff` was not run from a clean clone of the release commit. The
-  figures come from runs r21a (commit 330908e) and r13b (commit a62856e) in
-  one build folder, in which every stage of both products was built from those
-  commits.
 - DRC judged five draws of windows on release 2.1 (about 170 of 260 windows)
   and five on release 1.3 (about 145 of 228); the other windows were not
   checked. The window counts come from the positions of the clips, which the
