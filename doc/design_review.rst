@@ -283,6 +283,23 @@ Later findings
        so they carry its setup and hold arcs.
      - setup and hold of ``scan_en`` at SS and FF in the sign-off's ``shift``
        mode, and its arcs in the views (runs r13b and r21a)
+   * - D11
+     - The gap sequence read the shadow settings at each of its steps, and the
+       shadow takes a copy at every ``pi_eof`` beat. A bad frame that ended
+       while an earlier frame's sequence ran or waited handed its copy to that
+       sequence, so the earlier frame was judged with a later ``MIN_SCORE``,
+       its windows moved by a later ``STEP`` or reseeded from a later ``POS``,
+       and its factors formed from a later ``CTRL``.
+     - medium
+     - The peak picker keeps the copy of each frame end with it, and a
+       sequence uses the copy of the last frame end that it serves in all its
+       steps. The specification (Settings copy) and the interface give the
+       rule.
+     - ``test=settings`` (``MIN_SCORE``, ``STEP`` and ``CTRL`` copied by a
+       one-beat frame while the sequence runs), ``test=double_cut`` (``POS``
+       and a reseed at a waiting end, shared sequences) and ``test=double_end``
+       (cut frames of a double end), on the RTL and final netlist of both
+       products (runs r14a and r22a)
 
 Findings on the derivative's plan
 ---------------------------------

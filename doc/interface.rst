@@ -6,7 +6,7 @@ pixel streams, the results, the register port and its registers, the test
 ports, and the outcome wherever two requests meet on one address or resource.
 The function behind them is in the specification.
 
-Two products have these ports: release 1.3 (``N_BINS`` = 6) and the eight-bin
+Two products have these ports: release 1.4 (``N_BINS`` = 6) and the eight-bin
 derivative (altona_dsr8, ``N_BINS`` = 8). They differ at the ports only in the
 ``ID`` register and in the result times.
 
@@ -183,7 +183,7 @@ and frames that end while one sequence runs and another waits share one result
    :header-rows: 1
 
    * - ``res_valid``
-     - release 1.3
+     - release 1.4
      - the eight-bin derivative (altona_dsr8)
    * - after the end of a frame with no running sequence
      - 195 cycles
@@ -220,7 +220,7 @@ their values through a register reset and are cleared by a core reset.
      - ``ID``
      - RO
      - [31:8] 0x445352, [7:0] ``N_BINS``
-     - 0x44535206 in release 1.3, 0x44535208 in the eight-bin derivative
+     - 0x44535206 in release 1.4, 0x44535208 in the eight-bin derivative
        (altona_dsr8)
      - block identifier
    * - 0x04
@@ -369,8 +369,11 @@ Requests that meet
    * - AXI write of a setting and the settings copy at the end of a frame
      - a write accepted at or before the ``clk`` edge that takes the frame's
        last beat applies to that frame's own gap sequence (acceptance, next
-       windows, factors) and to the next frame; a later write waits for the
-       next copy
+       windows, reseed windows, factors) and to the next frame; a later write
+       waits for the next copy. A copy that a later frame takes while that
+       sequence runs or waits does not change it. Frames that share a sequence
+       use the copy of the last of them, and a frame that a ``pi_sof`` cuts
+       uses the copy in force before the cutting beat
    * - ``reseed`` and the end of a frame
      - a ``reseed`` accepted at or before the ``clk`` edge that takes the
        frame's last beat (or the ``pi_sof`` beat that cuts it) acts at that

@@ -108,10 +108,10 @@ source, with the same ports and register map:
    * - product
      - sign-off level
      - ``N_BINS`` (default of the top level)
-   * - release 1.3
+   * - release 1.4
      - ``altona_dsr``
      - 6
-   * - the eight-bin derivative (altona_dsr8), release 2.1
+   * - the eight-bin derivative (altona_dsr8), release 2.2
      - ``altona_dsr8``
      - 8
 
@@ -145,7 +145,7 @@ nearest unit. The bins are, in units with degrees in parentheses:
    :header-rows: 1
 
    * - ``k``
-     - release 1.3
+     - release 1.4
      - the eight-bin derivative (altona_dsr8)
    * - 0
      - -6881 (-0.105)
@@ -395,7 +395,7 @@ so ``D`` and ``W`` depend on ``N_BINS``:
    :header-rows: 1
 
    * - figure
-     - release 1.3
+     - release 1.4
      - the eight-bin derivative (altona_dsr8)
    * - ``D``, from a frame's end to its ``res_valid`` with no running sequence
      - 195
@@ -473,9 +473,9 @@ a bad frame never moves the windows off the street edges. The banks are still
 scanned and cleared, and a reseed bound to the frame's end still acts.
 
 After a core reset, and at the first frame end that follows a reseed command,
-the windows come from the settings (the interface, section Requests that meet,
-gives the edge that divides two frame ends): ``base_H = clamp(POS_H - 128, 0, 3840)`` and
-``base_V = clamp(POS_V - 128, 0, 3840)``. The accepted angle and offsets are 0
+the windows come from ``POS`` in the copy that the sequence uses (the interface,
+section Requests that meet, gives the edge that divides two frame ends):
+``base_H = clamp(POS_H - 128, 0, 3840)`` and ``base_V = clamp(POS_V - 128, 0, 3840)``. The accepted angle and offsets are 0
 after a core reset.
 
 Accuracy
@@ -508,7 +508,7 @@ each point from a fresh reset. The worst errors of the reported angle are:
      - 0.0200
      - -0.0850
    * - 6
-     - release 1.3
+     - release 1.4
      - 2752 or 2753
      - 1474
      - 0.0225
@@ -632,9 +632,13 @@ Settings copy
 Settings live in the ``s_axi_aclk`` domain. The core copies them all at once into
 shadow registers at one point, every ``pi_eof`` beat that is taken, and holds
 them in every cycle of a core reset. A frame that a ``pi_sof`` cuts takes no
-copy. Every consumer, the gap sequence included, uses the shadow copy, so
-settings that belong together and share a register are applied together. A
-write that meets the copy is defined in the interface description. No copy is
+copy. The stream units use the shadow copy from the cycle after it is taken. A
+gap sequence uses, in all its steps, the copy of the last frame end that it
+serves. That is the copy taken at the frame's last beat, or for a frame that a
+``pi_sof`` cuts, the copy in force before the cutting beat. A copy taken at a
+later frame's ``pi_eof`` while the sequence runs or waits goes only to later
+sequences. Settings that belong together and share a register are applied
+together. A write that meets the copy is defined in the interface description. No copy is
 taken while the register port is in reset, and a core reset that ends then
 leaves the shadow settings at their defaults.
 
@@ -652,7 +656,8 @@ synchronous and active low.
   and reads of core-held registers wait until the reset ends. The shadow
   settings take the register values at the end of the reset, or the defaults
   while the register port is in reset. A reseed that has not acted is dropped,
-  and the reset itself takes the windows from ``POS``.
+  and the scan that clears the banks takes the windows from the ``POS`` of that
+  copy.
 * A register reset alone returns the settings to their defaults and holds the
   AXI ready signals low. The core keeps running on its shadow settings until the
   first copy after the reset ends, and keeps its results, status and counters.
@@ -662,7 +667,7 @@ Memories
 
 The memories are ``fakeregfile_128x64`` macros of the ASAP7 kit (1R1W, 128 words
 of 64 bits, 8.36 x 33.6 um, all pins on the left edge on M4), twelve in release
-1.3 and fourteen in the eight-bin derivative (altona_dsr8). Only ``dsr_mem_1r1w``
+1.4 and fourteen in the eight-bin derivative (altona_dsr8). Only ``dsr_mem_1r1w``
 names the macro. It ties the write mask to all ones and holds the read and write
 enables low while ``scan_en`` is high. The macro has a typical timing view only,
 so it is timed with a 10% derate.
@@ -672,7 +677,7 @@ so it is timed with a 10% derate.
 
    * - use
      - access
-     - release 1.3
+     - release 1.4
      - the eight-bin derivative (altona_dsr8)
    * - gradient line buffers, rows ``y - 1`` and ``y - 2``
      - one line of 1,024 pixels each
@@ -791,7 +796,7 @@ scan pins are on the south edge.
    :header-rows: 1
 
    * - outline
-     - releases 1.0 to 1.3
+     - releases 1.0 to 1.4
      - the eight-bin derivative (altona_dsr8)
    * - synthesized cells and macros
      - 6,301.6 and 3,370.8 um2
@@ -807,9 +812,10 @@ scan pins are on the south edge.
      - d8a, commit 79a048e
 
 The derivative's RTL froze at its first full pass (run d8a: SIGNOFF FAIL on
-the missing record alone, commit 79a048e). Release 2.1 changes it only in the
-peak picker's reseed binding, for a failing case (design review D9), and a
-later change needs a reason from a report, a review or a failing test.
+the missing record alone, commit 79a048e). Releases 2.1 and 2.2 change it only
+in the peak picker, for failing cases: the reseed binding (design review D9) and
+the settings copy of each gap sequence (D11). A later change needs a reason from
+a report, a review or a failing test.
 
 The core is split into three regions whose widths follow the area of their own
 cells and macros at the same density, not thirds:
@@ -830,7 +836,7 @@ cells and macros at the same density, not thirds:
      - VB0 to VB(N_BINS-1) in a north and a south row along the core edges,
        pins facing a channel that holds the lane's bank pipeline (facing pairs
        share a channel). The north row takes the first half of the banks,
-       rounded up: VB0 to VB2 north and VB3 to VB5 south in release 1.3, VB0 to
+       rounded up: VB0 to VB2 north and VB3 to VB5 south in release 1.4, VB0 to
        VB3 north and VB4 to VB7 south in the eight-bin derivative (altona_dsr8)
    * - east
      - the three resampler passes and the output registers beside the east
@@ -895,7 +901,7 @@ on ``N_BINS``.
    :header-rows: 1
 
    * - figure
-     - release 1.3
+     - release 1.4
      - the eight-bin derivative (altona_dsr8)
    * - vote lanes and banks
      - 6

@@ -94,7 +94,7 @@ $(foreach release,$(eco_releases),$(eval $(call eco_release,$(release))))
 
 # Release 1.3 (six bins) and the eight-bin derivative are laid out from copies of their own:
 # release 1.2's copy with the 1.3 patch, and that with the derivative's patch.
-patches_dsr6 = $(patches_1.2) eco/release_1.3.patch
+patches_dsr6 = $(patches_1.2) eco/release_1.3.patch eco/release_1.4.patch
 patches_dsr8 = $(patches_dsr6) dsr8/altona_dsr8.patch
 
 define product_copy
