@@ -1,6 +1,6 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# release 1.3's copy and build folder
+# the six-bin product's copy and build folder
 export WORK_HOME = $(project)/build/dsr6/flow
 export FLOW_DIR = $(project)/build/dsr6/flow
 export VERILOG_FILES = $(addprefix $(project)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(project)/build/dsr6/copy/design.json))
