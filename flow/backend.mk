@@ -70,7 +70,7 @@ $(stamp_dir)/route: $(flow_dir)/4_cts.odb $(stamp_dir)/platform always
 	@$(call backend_stamp,flow/route.tcl flow/corners.tcl flow/hold_classes.tcl $(route_repair),constraints/func.sdc $<)
 
 $(stamp_dir)/eco: $(flow_dir)/5_route.odb $(stamp_dir)/platform always
-	@$(call backend_stamp,flow/eco.tcl flow/corners.tcl flow/hold_classes.tcl,constraints/func.sdc $< $(flow_dir)/5_route.spef)
+	@$(call backend_stamp,flow/eco.tcl flow/corners.tcl flow/hold_classes.tcl scripts/patch_attempts.sh,constraints/func.sdc $< $(flow_dir)/5_route.spef)
 
 # functional ECOs, each a gate-level patch that two syntheses give, applied to the routed
 # and extracted block of the release before it
@@ -149,8 +149,14 @@ $(flow_dir)/5_route.odb: $(stamp_dir)/route
 route-repair-attempt:
 	$(call pnr_run,$(route_repair),5_route_repair,ROUTE_REPAIR_ACCESS_PINS=$(CURDIR)/$(flow_dir)/5_route_access.txt)
 
+# in attempts, as a patch stage is, since the router can stop at a pin without an access point
 $(flow_dir)/5_eco.odb: $(stamp_dir)/eco
-	$(call pnr_run,flow/eco.tcl,5_eco)
+	scripts/patch_attempts.sh $(flow_logs)/5_eco.log $(flow_dir)/5_eco_access.txt \
+	  $(PATCH_ATTEMPTS) $(MAKE) --no-print-directory eco-attempt
+
+.PHONY: eco-attempt
+eco-attempt:
+	$(call pnr_run,flow/eco.tcl,5_eco,ECO_ACCESS_PINS=$(CURDIR)/$(flow_dir)/5_eco_access.txt)
 
 # The layer check runs on the stream, and a GDS that fails it is removed.
 $(flow_dir)/6_final.gds: $(stamp_dir)/final

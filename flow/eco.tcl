@@ -30,6 +30,7 @@ proc misses { } {
   unset_case_analysis [get_ports scan_en]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set_case_analysis 0 [get_ports scan_en]
+  set hold [expr { min($hold, [port_hold]) }]
   # sta::max_fanout_violation_count crashes here, so fanout is counted from the report
   report_check_types -max_fanout -violators > $::reports/eco_fanout.txt
   set fanout [regexp -all {VIOLATED} [exec cat $::reports/eco_fanout.txt]]
@@ -71,6 +72,64 @@ foreach corner {slow fast} {
   read_spef -corner $corner $flow_dir/5_route.spef
 }
 set_false_path -setup -from [get_ports scan_en]
+
+# The port budgets count from the register nearest the mean clock arrival. The sign-off
+# picks it with one corner loaded, while with both corners loaded at_mean_arrival takes the
+# pin nearest both means, which reached the fast corner 12 ps after its mean (run r22b).
+# The registers that capture input ports get that lag as hold uncertainty in a check and a
+# repair of their own, with scan_en at 0 so that only their data paths see it. scan_en is
+# left out, since it reaches every scan flip-flop and its hold is timed in the shift mode.
+set port_lag 0.0
+foreach clock {clk s_axi_aclk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  foreach key [array names ::clock_arrival::chosen $name,*] {
+    set vertex [lindex [$::clock_arrival::chosen($key) vertices] 0]
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise 1] $name] {
+      set port_lag [expr { max($port_lag, $time - [dict get $means $corner]) }]
+    }
+  }
+}
+set port_lag [sta::time_sta_ui $port_lag]
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if { [get_full_name $port] != "scan_en" } {
+    lappend port_inputs $port
+  }
+}
+set port_registers [dict create]
+unset_case_analysis [get_ports scan_en]
+foreach path_end [find_timing_paths -from $port_inputs -path_delay min -group_path_count 1000000 -endpoint_path_count 1] {
+  set iterm [sta::sta_to_db_pin [get_property $path_end endpoint]]
+  if { $iterm != "NULL" } {
+    dict set port_registers [[$iterm getInst] getName] 1
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+set port_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm != "NULL" && [dict exists $port_registers [[$iterm getInst] getName]] } {
+    lappend port_clock_pins $pin
+  }
+}
+if { ![regexp {set_clock_uncertainty -hold ([0-9.]+) \[all_clocks\]} $sdc -> clock_hold_uncertainty] } {
+  utl::error FLW 62 "no hold uncertainty of all clocks in $::env(SDC_FILE)"
+}
+
+# a pin's uncertainty stands in for its clock's
+proc port_hold { } {
+  if { [llength $::port_clock_pins] == 0 } {
+    return inf
+  }
+  set_clock_uncertainty -hold [expr { $::clock_hold_uncertainty + $::port_lag }] $::port_clock_pins
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  unset_clock_uncertainty -hold $::port_clock_pins
+  return $slack
+}
+set out [open $summary a]
+puts $out [format "port reference %.1f ps after the mean at its latest corner, %d registers that capture inputs: hold %.1f ps with the lag, scan_en 0" \
+  $port_lag [llength $port_clock_pins] [port_hold]]
+close $out
 timing_summary "routed, extracted" $summary
 unset_case_analysis [get_ports scan_en]
 set hold_routed [hold_classes "routed, extracted, scan_en free" $summary $::env(ECO_HOLD_MARGIN)]
@@ -99,6 +158,11 @@ while { ($setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $electrica
   set_case_analysis 0 [get_ports scan_en]
   if { $setup_slack < 0 } {
     repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(CTS_REPAIR_PASSES)
+  }
+  if { [port_hold] < $::env(ECO_HOLD_MARGIN) } {
+    set_clock_uncertainty -hold [expr { $clock_hold_uncertainty + $port_lag }] $port_clock_pins
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    unset_clock_uncertainty -hold $port_clock_pins
   }
   unset_case_analysis [get_ports scan_en]
   foreach {from to value} $crossings {
@@ -141,6 +205,30 @@ while { ($setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN) || $electrica
         odb::dbWire_destroy $wire
       }
       incr rerouted
+    }
+  }
+
+  # A pin that had no access point in an earlier attempt of this stage (DRT-1231, met on
+  # nets that the round did not touch) has its net's wire removed too.
+  if { [file exists $::env(ECO_ACCESS_PINS)] } {
+    set file [open $::env(ECO_ACCESS_PINS)]
+    set pins [split [string trim [read $file]] "\n"]
+    close $file
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+      if { $inst == "NULL" } {
+        utl::error FLW 63 "pin $pin of an earlier attempt is not in the layout"
+      }
+      set iterm [$inst findITerm [string range $pin [expr { $slash + 1 }] end]]
+      if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+        utl::error FLW 64 "pin $pin of an earlier attempt has no net"
+      }
+      set wire [[$iterm getNet] getWire]
+      if { $wire != "NULL" } {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
     }
   }
   set out [open $summary a]
