@@ -5,14 +5,50 @@ Altona-DSR is one flat hard block, ``altona_dsr``, placed eight times in the
 image processor, once for each 1,024-pixel tap group. These notes give what the
 chip level must provide and what it receives. Two releases are current, each on
 a layout of its own with the same ports, clocks, resets, modes and constraints:
-release 2.1, the eight-bin derivative (level ``altona_dsr8``), and release 1.3
+release 2.2, the eight-bin derivative (level ``altona_dsr8``), and release 1.4
 (level ``altona_dsr``, six bins). The sections from Clocks on hold for both
 releases unless a table gives a figure for each.
+
+Changes from releases 2.1 and 1.3
+---------------------------------
+
+A chip level built on release 2.1 or 1.3 must allow for these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - now
+   * - a frame that ends while an earlier frame's gap sequence runs or waits
+       (always a bad frame) and copies new settings at its ``pi_eof``
+     - the earlier frame's acceptance, next windows, reseed windows and
+       factors took the new ``MIN_SCORE``, ``STEP``, ``POS`` and ``CTRL``
+     - the earlier frame's sequence keeps the copy of its own last beat
+       (design review D11; interface, section Requests that meet)
+   * - layout of release 2.2 against 2.1
+     - 
+     - same outline and grid; ``clk`` 1.248 um and ``rst_n`` and ``scan_en``
+       0.864 um further west, the 99 ``s_axi_*`` pins 1.248 um further east,
+       and 54 of the 64 other scan ports moved along the south edge; the
+       ``pi_*``, ``po_*``, ``res_*`` and ``s_axi_aclk`` pins in place
+   * - layout of release 1.4 against 1.3
+     - 
+     - same outline and grid; ``clk`` 1.728 um and ``rst_n`` and ``scan_en``
+       0.864 um further west, the 99 ``s_axi_*`` pins 0.864 um further east,
+       and 56 of the 64 other scan ports moved; the ``pi_*``, ``po_*``,
+       ``res_*`` and ``s_axi_aclk`` pins in place
+
+The pins move because the regions of the floorplan are sized by their cells,
+and the peak picker's copies added 335 flip-flops. Every view of both releases
+is new: the LEF, Liberty, SDC, netlist, parasitics and chain list must all be
+read again.
 
 Changes from releases 2.0 and 1.2
 ---------------------------------
 
-A chip level built on release 2.0 or 1.2 must allow for these changes:
+A chip level built on release 2.0 or 1.2 must allow for these changes as well
+as those above:
 
 .. list-table::
    :header-rows: 1
@@ -44,27 +80,24 @@ A chip level built on release 2.0 or 1.2 must allow for these changes:
        ``s_axi_*`` pins lie 0.384 um further east and 37 scan ports moved, all
        other pins in place
 
-Every view of both releases is new: the LEF, Liberty, SDC, netlist,
-parasitics and chain list must all be read again.
-
-Release 2.1
+Release 2.2
 -----------
 
 The derivative votes over eight angle bins in place of six, with two more vote
 lanes and banks (fourteen 128x64 register-file macros in place of twelve). Its
 views are committed in ``views/altona_dsr8/`` and hold the cell ``altona_dsr``,
-as release 1.3's do, so a chip level reads one set or the other. Figures in this
-section come from run r21a (commit 330908e).
+as release 1.4's do, so a chip level reads one set or the other. Figures in this
+section come from run r22c (commit 0b6fdac).
 
-At the ports the derivative differs from release 1.3 in these ways, and a chip
+At the ports the derivative differs from release 1.4 in these ways, and a chip
 level or its software must allow for each:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.3
-     - release 2.1
+     - release 1.4
+     - release 2.2
    * - ``ID`` register
      - 0x44535206
      - 0x44535208 (``N_BINS`` in bits [7:0])
@@ -90,7 +123,7 @@ Outline and pins
 ~~~~~~~~~~~~~~~~
 
 The die is 191.376 x 120.960 um (23,149 um2) and the core 187.056 x
-116.640 um. The pins keep release 1.3's edges and layers, at other positions:
+116.640 um. The pins keep release 1.4's edges and layers, at other positions:
 
 .. list-table::
    :header-rows: 1
@@ -111,39 +144,39 @@ The die is 191.376 x 120.960 um (23,149 um2) and the core 187.056 x
    * - south
      - ``clk``, ``s_axi_aclk``
      - M5
-     - 80.5 and 95.7 um from the west edge, in the gap between the two bank
+     - 79.3 and 95.7 um from the west edge, in the gap between the two bank
        pairs of the south row
    * - south
      - ``s_axi_*`` (99)
      - M5
-     - 138.4 to 147.8 um
+     - 139.6 to 149.1 um
    * - south
      - ``rst_n``, ``scan_en``
      - M5
-     - 34.6 and 37.8 um
+     - 33.8 and 36.9 um
    * - south
      - ``scan_in[i]``, ``scan_out[i]``
      - M5
-     - 11.5 to 179.6 um, each below the first and last flip-flop of chain ``i``
+     - 11.5 to 178.9 um, each below the first and last flip-flop of chain ``i``
 
-As in release 1.3, nothing is drawn above M7 and the abstract covers M1 to M7
+As in release 1.4, nothing is drawn above M7 and the abstract covers M1 to M7
 over the whole block with a window at each pin.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
 The grid ends in 29 vertical M7 straps of 0.544 um a rail, which the abstract
-gives as the supply pins. The feed points follow the rule of release 1.3, M7
+gives as the supply pins. The feed points follow the rule of release 1.4, M7
 pads of 16 um on a 40 um lattice, 117 a rail on this outline; the sign-off
 configuration lists them (``signoff/altona_dsr8.power.toml``). The block's
 share of the static drop is 2.0% of the supply. The sign-off's drop check, at
-the workload's power, measured VDD 1.53% and VSS 1.56% (run r21a). The project's own
+the workload's power, measured VDD 1.43% and VSS 1.59% (run r22c). The project's own
 drop report (``make dsr8-ir-report``), at a uniform activity of 0.1 on every
-net with 3 mW added to each macro, measured VDD 1.69% and VSS 1.66%
+net with 3 mW added to each macro, measured VDD 1.71% and VSS 1.74%
 at TT. The chip grid above M7 must keep its own part within 1.0%.
 
 Power at TT over the workload run is 139.3 mW (sign-off's power check), of
-which 119.4 mW is in the fourteen macros, against 121.0 mW for release 1.3.
+which 119.4 mW is in the fourteen macros, against 121.2 mW for release 1.4.
 
 Timing views
 ~~~~~~~~~~~~
@@ -151,7 +184,7 @@ Timing views
 Each Liberty view holds 882 arcs: 504 setup and hold checks of the inputs,
 ``scan_en`` among them, 370 clock-to-output arcs and the minimum and maximum
 clock-tree paths of both clock pins. No pin carries a transition or
-capacitance limit of its own, and the port budgets hold as for release 1.3
+capacitance limit of its own, and the port budgets hold as for release 1.4
 (section Port timing). ``make dsr8-check-abstract`` found every arc equal to
 flat timing of the routed block within 0.00 ps at each corner (limit 1 ps).
 Clock latency at the block's registers:
@@ -163,36 +196,36 @@ Clock latency at the block's registers:
      - ``clk`` rising edge
      - ``s_axi_aclk`` rising edge
    * - SS
-     - 179.3 to 235.9 ps
-     - 229.9 to 260.0 ps
+     - 172.7 to 250.3 ps
+     - 230.5 to 265.8 ps
    * - TT
-     - 142.1 to 190.3 ps
-     - 176.2 to 200.3 ps
+     - 137.9 to 199.4 ps
+     - 177.3 to 205.0 ps
    * - FF
-     - 121.5 to 167.1 ps
-     - 146.5 to 168.0 ps
+     - 119.5 to 173.6 ps
+     - 148.4 to 171.8 ps
 
 The earliest clock-to-output in flat timing lies below the view's value by up
-to 9.0 ps on the functional outputs and 12.6 ps on ``scan_out`` at
-FF, so paths from the block's outputs need that much hold slack at chip level.
-The block's own hold slack at FF is +4.3 ps at sign-off, so a chip level
+to 14.2 ps at FF, the most on ``scan_out[19]`` (``make dsr8-check-abstract``),
+so paths from the block's outputs need that much hold slack at chip level.
+The block's own hold slack at FF is +6.7 ps at sign-off, so a chip level
 that times the block flat must expect the few picoseconds that flat timing of a
 whole chip adds.
 
 Test
 ~~~~
 
-There are 32 chains (31 on ``clk``, one on ``s_axi_aclk``) of at most 281
+There are 32 chains (31 on ``clk``, one on ``s_axi_aclk``) of at most 292
 flip-flops, listed in ``views/altona_dsr8/altona_dsr_scan_chains.txt``. Their
 order comes from the derivative's own clock tree and differs from release
-1.3's.
+1.4's.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is the six-bin product, with twelve macros, laid out anew by the
+Release 1.4 is the six-bin product, with twelve macros, laid out anew by the
 stages of release 1.0 in release 1.0's outline. Its views are committed in
-``views/``. Figures in this section come from run r13b (commit a62856e).
+``views/``. Figures in this section come from run r14a (commit 6d2db29).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -222,20 +255,20 @@ position.
    * - south
      - ``clk``, ``s_axi_aclk``
      - M5
-     - 84.4 and 90.1 um from the west edge, in the gap between the vote-bank
+     - 82.7 and 90.1 um from the west edge, in the gap between the vote-bank
        columns nearest the middle
    * - south
      - ``s_axi_*`` (99)
      - M5
-     - 124.1 to 133.5 um, between the vote banks and the line stores
+     - 125.0 to 134.4 um, between the vote banks and the line stores
    * - south
      - ``rst_n``, ``scan_en``
      - M5
-     - 36.3 and 39.5 um, between the line buffers and the banks
+     - 35.5 and 38.7 um, between the line buffers and the banks
    * - south
      - ``scan_in[i]``, ``scan_out[i]``
      - M5
-     - 11.5 to 168.3 um, each below the first and last flip-flop of chain
+     - 11.5 to 168.2 um, each below the first and last flip-flop of chain
        ``i``, clear of the south macro row
 
 Power and drop
@@ -244,16 +277,16 @@ Power and drop
 The grid ends in vertical M7 straps of 0.544 um at a 6.48 um pitch, which the
 abstract gives as the supply pins, fed at M7 pads of 16 um on a 40 um lattice
 (``signoff/altona_dsr.power.toml``). The sign-off's drop check, at the
-workload's power, measured VDD 1.15% and VSS 1.30% (run r13b). The project's own drop
+workload's power, measured VDD 1.19% and VSS 1.36% (run r14a). The project's own drop
 report (``make dsr6-ir-report``), at a uniform activity of 0.1 on every net
-with 3 mW added to each macro, measured VDD 1.56% and VSS 1.79% at
-TT. Power at TT over the workload run is 121.0 mW, of which 102.3 mW is in the
+with 3 mW added to each macro, measured VDD 1.51% and VSS 1.64% at
+TT. Power at TT over the workload run is 121.2 mW, of which 102.4 mW is in the
 twelve macros.
 
 Timing views
 ~~~~~~~~~~~~
 
-Each Liberty view holds 882 arcs, of the kinds that release 2.1's hold.
+Each Liberty view holds 882 arcs, of the kinds that release 2.2's hold.
 ``make dsr6-check-abstract`` found every arc equal to flat timing of the routed
 block within 0.00 ps at each corner (limit 1 ps). Clock latency at the block's
 registers:
@@ -265,23 +298,23 @@ registers:
      - ``clk`` rising edge
      - ``s_axi_aclk`` rising edge
    * - SS
-     - 172.5 to 242.7 ps
-     - 225.4 to 254.7 ps
+     - 175.6 to 242.7 ps
+     - 224.3 to 249.2 ps
    * - TT
-     - 135.7 to 193.2 ps
-     - 171.8 to 195.6 ps
+     - 137.2 to 193.1 ps
+     - 171.2 to 190.4 ps
    * - FF
-     - 115.7 to 168.1 ps
-     - 142.0 to 163.1 ps
+     - 117.4 to 167.8 ps
+     - 141.7 to 158.2 ps
 
 The earliest clock-to-output in flat timing lies below the view's value by up
-to 9.2 ps on the functional outputs and 15.5 ps on ``scan_out`` at
-FF. The block's own hold slack at FF is +6.7 ps at sign-off.
+to 15.3 ps at FF, the most on ``scan_out[13]`` (``make dsr6-check-abstract``).
+The block's own hold slack at FF is +6.5 ps at sign-off.
 
 Test
 ~~~~
 
-There are 32 chains (31 on ``clk``, one on ``s_axi_aclk``) of at most 251
+There are 32 chains (31 on ``clk``, one on ``s_axi_aclk``) of at most 262
 flip-flops, listed in ``views/altona_dsr_scan_chains.txt``.
 
 Clocks
@@ -413,11 +446,11 @@ the chain.
 Hand-off
 --------
 
-``make dsr8-views`` writes release 2.1's views below into ``build/dsr8/views``
+``make dsr8-views`` writes release 2.2's views below into ``build/dsr8/views``
 from its final database, after ``make dsr8-gds``, and ``make dsr6-views``
-writes release 1.3's into ``build/dsr6/views``. The text views that the chip
-level reads are also committed, in ``views/altona_dsr8/`` for release 2.1 and
-in ``views/`` for release 1.3, and each sign-off shows them equal to the ones
+writes release 1.4's into ``build/dsr6/views``. The text views that the chip
+level reads are also committed, in ``views/altona_dsr8/`` for release 2.2 and
+in ``views/`` for release 1.4, and each sign-off shows them equal to the ones
 just built. GDS, netlist and SPEF stay build products, and the release notes give
 their checksums.
 

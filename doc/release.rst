@@ -1,6 +1,239 @@
 Altona-DSR releases
 ===================
 
+Release 2.2 and release 1.4
+---------------------------
+
+Releases 2.2 (the eight-bin derivative, level ``altona_dsr8``) and 1.4 (level
+``altona_dsr``, six bins) are commit RELCOMMIT. They come from one change to
+both products: each gap sequence runs all its steps on the settings copy of the
+last frame end that it serves, where it used to read the shadow settings, which
+a later frame's ``pi_eof`` could reload while the sequence ran or waited (design
+review D11).
+
+Both products are laid out anew by release 1.0's stages, release 2.2 on the
+derivative's frozen outline and release 1.4 in release 1.0's outline. Run r22c
+built the derivative from commit 0b6fdac and run r14a release 1.4 from commit
+6d2db29 (flow, views, ``signoff run --record`` and the own checks), and runs
+r22r and r14r ran ``signoff run --release`` on the same builds::
+
+   SIGNOFF PASS altona_dsr8: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS altona_dsr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS altona_dsr8: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS altona_dsr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Function against releases 2.1 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - a frame ends while an earlier frame's gap sequence runs or waits, and
+       its ``pi_eof`` copies new settings
+     - releases 2.1 and 1.3
+     - releases 2.2 and 1.4
+   * - ``MIN_SCORE``
+     - the earlier frame is accepted or rejected by the new value
+     - by the value of its own copy
+   * - ``STEP_H``, ``STEP_V``
+     - the next windows move by the new step
+     - by the step of its own copy
+   * - ``POS`` with a reseed bound to the earlier frame's end
+     - the windows come from the new ``POS``
+     - from the ``POS`` of its own copy
+   * - ``CTRL`` (auto bit, manual angle)
+     - the factors come from the new setting
+     - from the setting of its own copy
+
+A frame whose end comes while an earlier sequence runs or waits is always a bad
+frame, so well-formed streams give the outputs of releases 2.1 and 1.3. Frames
+that share a sequence use the copy of the last of them, and a frame that a
+``pi_sof`` cuts uses the copy in force before the cutting beat. The clearing
+scan after a core reset takes the copy of the reset's end.
+
+The bench runs ``settings``, ``double_cut`` and ``double_end`` of both products
+hold the cases. On the peak picker of 2.1 and 1.3 they fail on 11 frames
+(runs oldpick8 and oldpick6, for example ``settings``: the result of FRAME 43
+has flags 0001 where 0000 is expected, ``double_cut``: FRAME 57 has score 0
+and flags 0011 where 1529 and 0000 are expected), and on the new one all 12
+runs pass.
+
+Build
+~~~~~
+
+Both products use release 1.0's stages. The peak picker's copies add 335
+flip-flops, and the synthesized area of the derivative would now give a core
+1.296 um wider than its frozen outline (run r22a), so ``flow/config8.mk`` holds
+that outline with ``FLOOR_CORE_SIZE``, as ``flow/config6.mk`` holds release
+1.0's. Neither layout needed the router repair. The ECO stage now checks and
+repairs the hold of the registers that capture input ports against the port
+reference that the sign-off takes at each corner alone (run r22b missed it by
+1.9 ps at FF), and runs in attempts that route a pin without an access point
+again. It added 101 buffers to release 2.2 in two rounds and mended nothing on
+release 1.4. The pins keep
+their edges and layers, and their positions follow the regions, which are sized
+by their cells (integration notes, Changes from releases 2.1 and 1.3).
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3 (r13b)
+     - 1.4 (r14a)
+     - 2.1 (r21a)
+     - 2.2 (r22c)
+   * - die
+     - 180.144 x 114.480 um
+     - 180.144 x 114.480 um
+     - 191.376 x 120.960 um
+     - 191.376 x 120.960 um
+   * - placed cells, synthesized cells
+     - 51,769, 47,191
+     - 52,726, 48,091
+     - 56,855, 52,571
+     - 57,762, 53,391
+   * - setup slack, ``func`` SS, ``shift`` SS
+     - +140.3 ps, +3,738.0 ps
+     - +106.6 ps, +3,584.2 ps
+     - +99.5 ps, +3,479.6 ps
+     - +69.5 ps, +3,380.4 ps
+   * - hold slack, FF and SS
+     - +6.7 ps, +27.4 ps
+     - +6.5 ps, +25.6 ps
+     - +4.3 ps, +28.7 ps
+     - +6.7 ps, +26.8 ps
+   * - static drop, sign-off (workload's power)
+     - VDD 1.15%, VSS 1.30%
+     - VDD 1.19%, VSS 1.36%
+     - VDD 1.53%, VSS 1.56%
+     - VDD 1.43%, VSS 1.59%
+   * - static drop at TT, own report (activity 0.1)
+     - VDD 1.56%, VSS 1.79%
+     - VDD 1.51%, VSS 1.64%
+     - VDD 1.69%, VSS 1.66%
+     - VDD 1.71%, VSS 1.74%
+   * - M6 and M7 strap share of tracks
+     - 23.6%, 21.6%
+     - 23.6%, 21.6%
+     - 23.1%, 21.8%
+     - 23.1%, 21.8%
+   * - SLVT share of cells
+     - 12.9%
+     - 13.2%
+     - 12.8%
+     - 12.6%
+   * - abstract against flat timing
+     - 882 arcs, 0.00 ps
+     - 882 arcs, 0.00 ps
+     - 882 arcs, 0.00 ps
+     - 882 arcs, 0.00 ps
+   * - scan chains, longest
+     - 32, 251
+     - 32, 262
+     - 32, 281
+     - 32, 292
+   * - power, workload at TT
+     - 121.0 mW
+     - 121.2 mW
+     - 139.3 mW
+     - 139.3 mW
+   * - bench, gate-level runs
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+     - 16 of 16, 24 of 24
+   * - coverage, lines and branches
+     - 99.38%, 97.86%
+     - 99.39%, 97.88%
+     - 99.38%, 97.86%
+     - 99.39%, 97.88%
+   * - mutants, default draw
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+     - 28 of 30, 16 of 20
+     - 28 of 30, 16 of 20
+
+DRC judges 52 of release 2.2's 260 windows and 46 of release 1.4's 228 in a
+run. The default draw and four ``--only drc --seed`` draws (seeds 37, 31, 3 and
+9) on each GDS all passed, with no marker beyond the classes that stock blocks
+show. From the positions of their clips they judged about 170 windows of 2.2
+and about 143 of 1.4; the others were not checked on these releases.
+
+Open items
+~~~~~~~~~~
+
+- DRC judged about 170 of 260 windows of 2.2 and about 143 of 228 of 1.4.
+- The control draw of mutants catches 16 of 20 on release 2.2, one below
+  release 1.4's 17; the survivors are argued, not proved
+  (``runs/mutants5.rst``, ``runs/mutants6.rst``).
+- Frames that join a waiting sequence cannot carry votes (design review V4).
+- The model refuses a settings copy that changes ``THRESH``, ``CTRL.vote_en``
+  or ``MAX_LINES`` while a gap sequence runs, so no bench case holds one.
+- The timing views carry the latest clock-to-output only, and the macro's
+  typical-only abstract view makes macro figures estimates.
+
+Files
+~~~~~
+
+Build products of runs r14a and r22c; text views committed in ``views/`` and
+``views/altona_dsr8/``. SPEF sums are taken without the ``*DATE`` line, and the
+GDS sums with the dates of its structures set to zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``build/dsr6/flow/6_final.gds`` (r14a), dates set to zero
+     - ``14a4bc6c96c6645ea05abbd24a9dc58a898cad6872b1863403a6571d3e6b9e7f``
+   * - ``build/dsr6/flow/6_final.def``
+     - ``dadefe9675ebd6c7e053092374971ef9e7b974f16cb7b984b15d8d0ae20c9c80``
+   * - ``build/dsr6/views/altona_dsr.v``
+     - ``4a2cb1baf00b7d3d7bc9dcecdd62c5120e7dc8f4097abb2503835137160a1052``
+   * - ``build/dsr6/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``c5b77ff17d1810103774ad1f9e6ccd757deb5bb71cab882b15ec9cab03f25215``
+       (one extraction, three copies)
+   * - ``views/altona_dsr.lef``
+     - ``06d8a16714526c501ec1570417e635adf68f8a1097bddee76d6af5d3d5e8ccc5``
+   * - ``views/altona_dsr_ss.lib``
+     - ``de3d92d331e1dc40bbc7c09a8e540ea79d7d634c0e983679f4b78645a82dc803``
+   * - ``views/altona_dsr_tt.lib``
+     - ``8cebaf2436c62476ac96c366b70bafb283810ce53cd58dd324f737b4d9b466c5``
+   * - ``views/altona_dsr_ff.lib``
+     - ``042d7a93e1fbd06796f96952629cdc507019b6ceb1258adcfff245f11e754152``
+   * - ``views/altona_dsr_func.sdc``
+     - ``679308a772ab749ea521921d911c9680d02fe5f29ecb3ce7c5a17c0aa4e4a261``
+   * - ``views/altona_dsr_shift.sdc``
+     - ``f1005aee5f897c8e454914ebd6a7c3616a9fff4b0e20fa3bdcda2cb62a7ee1de``
+   * - ``views/altona_dsr_scan_chains.txt``
+     - ``71add1df5d3895fe7885c2aac2b808aa2451afb0a1730d3681fe9979583e4a9c``
+   * - ``build/dsr8/flow/6_final.gds`` (r22c), dates set to zero
+     - ``9c4771e648ce2ed14c786ea6a90dfd84450e5bd001fc663827eb2d9725f3fa7c``
+   * - ``build/dsr8/flow/6_final.def``
+     - ``c35e02f896db44a4258efc962dc5da8ddbca0b20132d541293a3aa446bcc401e``
+   * - ``build/dsr8/views/altona_dsr.v``
+     - ``1a224b127eb283eed8ff6f90c428c252bbd5301a8e66738d1ba904709d5de0e1``
+   * - ``build/dsr8/views/altona_dsr_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``549256adbdd864b49c60f2c5fdb37cc29d79cecd31e377a3e167616541acf733``
+       (one extraction, three copies)
+   * - ``views/altona_dsr8/altona_dsr.lef``
+     - ``95fdea9594cd8066258615dab0a3b4f7d9d4d6145b47abe274b989a0b33d4d33``
+   * - ``views/altona_dsr8/altona_dsr_ss.lib``
+     - ``d663e8674f950c96a37048d6b67e3d0b23a3388d7d0b6e23224868cca35eb6db``
+   * - ``views/altona_dsr8/altona_dsr_tt.lib``
+     - ``6a5a91379e9f00820abc96e31e3c37198a3bcc315429c5a454e2ccbe094f6afb``
+   * - ``views/altona_dsr8/altona_dsr_ff.lib``
+     - ``21dd206447f89725af39803299b3e2fb7896b9d7385c622dbabb9dddd8c18788``
+   * - ``views/altona_dsr8/altona_dsr_func.sdc``
+     - ``d26edda7187e7ee685b860aa75b645084e5103b67306b6b314355c204b1a622f``
+   * - ``views/altona_dsr8/altona_dsr_shift.sdc``
+     - ``23250ffbc695657feb2ccc6694adc06aabaddce78aab0574e8f03f7e51c8a5d6``
+   * - ``views/altona_dsr8/altona_dsr_scan_chains.txt``
+     - ``df4bf1e375ed480b0d100bcd86ecb7d15fa5419f8340658214ae50ad8ba858fb``
+
 Release 2.1 and release 1.3
 ---------------------------
 

@@ -913,8 +913,10 @@ on ``N_BINS``.
      - 55,200
      - about 57,000
    * - placed cells, measured
-     - 51,364 (release 1.2), 51,769 (release 1.3, run r13b)
-     - 57,048 (run d8a, at the RTL freeze), 56,855 (release 2.1, run r21a)
+     - 51,364 (release 1.2), 51,769 (release 1.3, run r13b), 52,726 (release
+       1.4, run r14a)
+     - 57,048 (run d8a, at the RTL freeze), 56,855 (release 2.1, run r21a),
+       57,762 (release 2.2, run r22c)
 
 Release 1.2's estimate comes from the sizing rule above, and its measured count
 from the release build (Altona-DSR releases, Results of 1.2). The

@@ -309,6 +309,64 @@ Runs
      - 13 of 13 steps each, 79 and 90 min; SIGNOFF PASS 30 passed each; DEF,
        netlists and views equal to r21a's and r13b's
      - release13_21.rst
+   * - r22a
+     - 6d2db29
+     - ``make dsr8-gds``, ``dsr8-views``; sign-off stopped
+     - +0.1035 (flow, SS)
+     - 0
+     - +0.0074 (flow, FF)
+     - 0
+     - 0 router violations
+     - core 188.352 x 116.640 um from the synthesized area, 1.296 um wider
+       than the frozen outline; stopped, restarted as r22c
+     - release14_22.rst
+   * - r14a, r14r
+     - 6d2db29
+     - ``make dsr6-gds``, ``dsr6-views``, ``signoff run --record``, own
+       checks; then ``--release``
+     - +0.107 (SS)
+     - 0
+     - +0.0065 (FF)
+     - 0
+     - 0 router violations; DRC (default draw) and LVS pass
+     - SIGNOFF PASS altona_dsr, 29 passed; --release 30 passed; own drop
+       VDD 1.51%, VSS 1.64%; 52,726 cells
+     - release14_22.rst
+   * - r22b
+     - bf4c131
+     - as r22a from the floorplan stage, on the frozen outline;
+       ``signoff run --record``
+     - +0.070 (SS)
+     - 0
+     - -0.0019 (FF)
+     - 0
+     - 0 router violations; DRC (default draw) and LVS pass
+     - SIGNOFF FAIL altona_dsr8, 28 passed, ``slack`` failed: hold at FF
+       -1.9 ps from ``pi_eol``; 57,661 cells
+     - release14_22.rst
+   * - r22c, r22r
+     - 0b6fdac
+     - r22b's database from the ECO stage, with the input ports' hold repaired
+       against the sign-off's port reference; then ``--release``
+     - +0.070 (SS)
+     - 0
+     - +0.0067 (FF)
+     - 0
+     - 0 router violations; DRC (default draw) and LVS pass
+     - SIGNOFF PASS altona_dsr8, 29 passed; --release 30 passed; own drop VDD 1.71%,
+       VSS 1.74%; 57,762 cells
+     - release14_22.rst
+   * - r14b
+     - 0b6fdac
+     - ``make dsr6-gds`` with the changed ECO stage on r14a's build
+     - +0.107 (SS)
+     - 0
+     - +0.0065 (FF)
+     - 0
+     - as r14a
+     - port reference 0.2 ps from the mean, nothing mended, ``5_eco.odb``
+       unchanged, no later stage run again
+     - release14_22.rst
 
 Function runs (``signoff run --only``):
 
@@ -438,3 +496,35 @@ Function runs (``signoff run --only``):
        PATH
      - 14 of 14 steps, 11 min 27 s
      - release13_21.rst
+   * - f14, f22
+     - 6d2db29
+     - lock, design, bench, coverage, mutants of both products' copies
+     - bench 16 of 16; lines 99.39%, branches 97.88%; mutants 28 of 30 and
+       17 of 20 (six bins), 28 of 30 and 16 of 20 (eight bins), the survivors
+       of releases 1.3 and 2.1
+     - release14_22.rst
+   * - oldpick6, oldpick8
+     - 6d2db29
+     - bench of the new cases on the peak picker and top of releases 1.3 and
+       2.1
+     - ``settings``, ``double_cut`` and ``double_end`` fail (FRAMES 43, 50,
+       55, 58; 57, 64, 71; 30, 36, 42, 48), the other 9 runs pass
+     - release14_22.rst
+   * - r14a DRC draws
+     - 6d2db29
+     - ``--only drc --seed N`` on the GDS of r14a, seeds 37, 31, 3, 9
+     - all pass, 0 violations; with the default draw five draws of 46 of 228
+       windows, about 143 windows in all (from the clips' positions)
+     - release14_22.rst
+   * - r22c DRC draws
+     - 0b6fdac
+     - ``--only drc --seed N`` on the GDS of r22c, seeds 37, 31, 3, 9
+     - all pass, 0 violations; with the default draw five draws of 52 of 260
+       windows, about 170 windows in all (from the clips' positions)
+     - release14_22.rst
+   * - ci33a
+     - bf4c131
+     - ``.ci/run`` in a clean clone beside the lock, empty HOME, system
+       PATH, beside the r22b sign-off
+     - 14 of 14 steps, 10 min 55 s
+     - release14_22.rst
