@@ -5,7 +5,7 @@ Release 2.2 and release 1.4
 ---------------------------
 
 Releases 2.2 (the eight-bin derivative, level ``altona_dsr8``) and 1.4 (level
-``altona_dsr``, six bins) are commit RELCOMMIT. They come from one change to
+``altona_dsr``, six bins) are commit 6950d22. They come from one change to
 both products: each gap sequence runs all its steps on the settings copy of the
 last frame end that it serves, where it used to read the shadow settings, which
 a later frame's ``pi_eof`` could reload while the sequence ran or waited (design
