@@ -528,3 +528,9 @@ Function runs (``signoff run --only``):
        PATH, beside the r22b sign-off
      - 14 of 14 steps, 10 min 55 s
      - release14_22.rst
+   * - ci33b
+     - 280b398
+     - ``.ci/run`` in a clean clone beside the lock, empty HOME, system
+       PATH
+     - 14 of 14 steps, 15 min 36 s
+     - release14_22.rst

@@ -66,9 +66,9 @@ ECO stage had timed against a port reference 12.5 ps late (run record
 | no shape above M7 in the GDS | none | pass | 0b6fdac, r22c |
 | reset X-check | no unknown control output | none | 0b6fdac, r22c |
 | abstract against flat timing (`make dsr8-check-abstract`) | within 1 ps | 882 arcs a corner, 0.00 ps; misses on a wrong corner and a moved pin | 0b6fdac, r22c |
-| floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | 0b6fdac, r22c; bf4c131, ci33a (failing inputs) |
+| floorplan and scan targets, and their failing inputs | pass, and miss on each bad input | pass; each miss seen | 0b6fdac, r22c; 280b398, ci33b (failing inputs) |
 | power, workload at TT | none set | 139.3 mW (release 1.4: 121.2 mW) | 0b6fdac, r22c |
-| CI (`.ci/run`, clean clone) | near 20 min | 14 of 14 steps, 10 min 55 s (derivative synthesis and placement, function checks with mutants and coverage of 1.4 and 2.2, bench of 1.0) | bf4c131, ci33a |
+| CI (`.ci/run`, clean clone) | near 20 min | 14 of 14 steps, 15 min 36 s (derivative synthesis and placement, function checks with mutants and coverage of 1.4 and 2.2, bench of 1.0) | 280b398, ci33b |
 
 ## Release 1.4: targets and results
 
